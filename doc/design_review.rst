@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below is a fault that a case showed, with its fix and
+the test or run that covers it. Rows R1 to R9 come from the first review of
+the plan and R10 to R13 from the second. The status of each covering test or
+run is kept in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In the 400G mode the leading overlap of a block passes 19 bus words
+       before its marker. A capture started at the marker misses it, and an
+       ACS timed from the capture reads indices 16 to 18 from the stale half
+       of the window buffer.
+     - high
+     - The sequencer starts the capture at word 13 of the previous valid
+       block and cancels it if no block follows. The ACS is timed from its
+       own block's marker, index 0 at 13 cycles after the marker reaches the
+       slice.
+     - bench runs ``half_load`` and ``gap_single``, every decision against
+       the model
+   * - R2
+     - A rule on cells alone picks one engine per slice when two engines come
+       out at 42,000 cells. The cluster then carries 6 symbols per cycle and
+       polarization Y has no engine.
+     - high
+     - Nearest is judged on cells and SRAMs together. Two engines stay unless
+       the cluster is over twice the planned cells, and an over-count is met
+       by mapping for area and by correcting the planned size.
+     - first-synthesis cell counts of both values in runs/
+   * - R3
+     - Traffic stops after a block whose trailing overlap never comes. Its
+       ACS either runs on stale words or waits, holding the engine and strip
+       gates open for ever.
+     - high
+     - Traffic ends when no marker follows within 32 cycles. The missing
+       overlap is zero, the decisions leave as usual, the guessed capture is
+       cancelled and the gates close.
+     - bench runs ``stop_midstream`` and ``idle_after``; idle power on the
+       final netlist
+   * - R4
+     - A core reset empties the sequencer, so the strip gate closes and the
+       synchronously reset slice flops get no edge. BIST started while idle
+       never steps.
+     - high
+     - The strip gate is held open while the slice reset pipeline is asserted
+       and draining and while BIST runs. The register port does not
+       acknowledge until the pipeline has drained.
+     - bench runs ``resets`` and ``bist``; four-state reset simulation
+   * - R5
+     - An engine gate open from capture start to the end of the output slot
+       is open 75 to 83 % of the time at half load, which puts the cluster
+       near 66 % of full-load power against 60 %.
+     - medium
+     - The datapath, capture, traceback, output buffer and error-sum output
+       have separate gates, and each bus stage is gated while no slice beyond
+       it needs it.
+     - power script on the half-load run of the final netlists
+   * - R6
+     - At about 2 W/mm2 with bumps on a 50 um pitch, the top's drop scales to
+       3.3 to 6.8 % with one feed point a bump, against its share.
+     - high
+     - The limit is split as 0.4 % in the slice and 2.0 % in the top. Sign-off
+       is fed over each bump's pad area, and the M8 and M9 mesh is two to
+       three times denser than the kit's default.
+     - sign-off IR check at both levels with the bump sources
+   * - R7
+     - Parallel error sums of 192 bits a slice need 817 wires into a 12 um
+       south stripe with about 500 tracks.
+     - medium
+     - Each slice sends twelve 16-bit words a block on ``err_data`` in its
+       output slot, merged with the decisions, and the LMS sits at the
+       centre.
+     - cluster global route with no overflow; stripe track use in runs/
+   * - R8
+     - A pattern shifting through the core reset synchronizer drives its
+       output low on alternate cycles and clears the top's flops.
+     - medium
+     - With ``test_mode`` at 1 the reset synchronizer passes its pin straight
+       through. The reset's crossing entry applies to ``func`` only.
+     - scan shift simulation through every chain
+   * - R9
+     - The size check allows 1.5 times ``cells``, so a slice planned at 30,000
+       cells may grow to 90,000.
+     - low
+     - Not changed. ``cells`` is a ceiling at twice each level's estimate.
+       The planned size is held by the sizing rule and the cell count
+       recorded at every synthesis.
+     - cell counts in runs/ and the README
+   * - R10
+     - After idle the strip gate is closed. Word 0 of a new block reaches the
+       broadcast arm before an enable from the centre can cross about 550 um
+       to the root gate, so about 48 symbols are lost. RTL with an
+       unregistered enable passes, and the fault shows only with a built
+       clock tree.
+     - high
+     - The input register and a three-stage wake-up delay run ahead of the
+       strip gate. The gate's enable is registered on its way to the root and
+       has the three cycles to arrive. The latency of 198 cycles includes
+       them.
+     - bench runs ``idle_after`` and ``gap_single`` (words after idle);
+       flat timing of the enable path after the clock tree
+   * - R11
+     - The error sums shared the datapath gate, which closes after the last
+       ACS index. In the 400G mode the output slot comes after that, so
+       ``err_data`` cannot step and the LMS takes one frozen word twelve
+       times.
+     - high
+     - The finished sums are copied into output registers with a gate of
+       their own, open from the last accumulation until the end of the
+       output slot.
+     - bench runs ``half_load`` and ``lms`` (taps against the model)
+   * - R12
+     - A core reset alone while ``reg_ack`` is high and ``reg_req`` still high
+       drops the acknowledge and, after release, performs the completed write
+       again.
+     - high
+     - An acknowledged flag in ``clk_reg`` holds ``reg_ack`` high and masks
+       the request to the core until ``reg_req`` falls. A request not yet
+       acknowledged is served once after the core is ready.
+     - bench run ``resets`` (a core reset in each cycle of a transfer)
+   * - R13
+     - BIST started while blocks are in flight overwrites captured windows
+       and survivor decisions, and wrong decisions leave with ``dec_valid``.
+     - high
+     - BIST starts only when no block is in flight. Markers are ignored from
+       the request on, blocks arriving before BIST ends are dropped without
+       ``dec_valid``, and traffic resumes at the next marker.
+     - bench run ``bist`` (marker during BIST, resume after)

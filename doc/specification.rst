@@ -1,0 +1,591 @@
+Manatee-MLSE specification
+==========================
+
+The Manatee-MLSE cluster is the reduced-state maximum-likelihood sequence
+estimator of an 800G coherent DSP. It equalizes one twenty-fourth of a
+129.6 GBd dual-polarization 16QAM line. Every core cycle it takes 12 symbols
+(six per polarization, 6-bit I and Q) from the carrier-recovery cluster and
+returns 12 hard decisions of 4 bits to the FEC decoder. At 900 MHz that is
+10.8 Gsymbol/s, which is the cluster's share of 2 x 129.6 GBd.
+
+The cluster is the top level ``mlse_cluster`` and eight copies of the hardened
+partition ``mlse_slice``, placed in a strip from west (slice 0) to east
+(slice 7). The process is ASAP7. The design is signed off at the slow corner
+(SS, 0.63 V, 100 C) at 900 MHz.
+
+Data flow
+---------
+
+Each polarization is cut into blocks of 96 delivered symbols, which is 16 bus
+words. A block's window adds 16 overlap symbols at each end, so an engine
+processes 128 symbols for every 96 that it delivers. Each slice has
+``ENGINES`` engines (parameter of ``mlse_slice``, default 2, range 1 to 2).
+Engine 0 serves polarization X and engine 1 serves Y, so block *b* of both
+polarizations goes to slice *b* mod 8. Each engine gets a new window every
+128 cycles and runs its add-compare-select (ACS) recursion at one symbol per
+cycle without a gap. The cluster therefore handles ENGINES x 6 = 12 symbols
+per cycle. With ``ENGINES`` = 1 a slice has engine 0 only and the Y half of
+its decision word is zero. That value only shows that the range elaborates.
+
+An engine is a pipeline of the units below. Only the ACS holds a loop from one
+symbol to the next. Every other unit is feed-forward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - capture
+     - Writes its polarization's 72 bits of each valid bus word inside the
+       window into the window buffer.
+   * - window buffer
+     - Two 64 x 64 SRAMs written in parallel, lanes 0 to 2 in one and lanes 3
+       to 5 in the other (36 bits each). Words 0 to 31 and 32 to 63 are the
+       two halves of a double buffer.
+   * - post-filter
+     - z(k) = c0 r(k) + c1 r(k-1), complex, one symbol per cycle.
+   * - branch-metric array
+     - For each of the 16 possible previous points p, removes the tail
+       h1 p from z(k) and gives the squared distance to the nearest point of
+       each of the four subsets, with the index of that point.
+   * - ACS
+     - Four states. Each state's newest point selects its four metrics, which
+       are added, compared and selected.
+   * - survivor memory
+     - One SRAM. 16 bits of decisions per step, four steps per word, 32 words
+       per block, two blocks per SRAM.
+   * - traceback
+     - Reads one word per cycle from the end of a block, four steps per cycle,
+       from the best final state.
+   * - output buffer
+     - 96 decisions, filled backwards by the traceback and emptied forwards at
+       six per cycle in the slice's 16-cycle output slot.
+   * - error sums
+     - Per block, three complex correlations of the error with the signal,
+       sent to the top's LMS as six 16-bit words per engine.
+   * - BIST
+     - One march controller per slice for its six SRAMs.
+
+The top contains the input stage and wake-up delay, the two broadcast arms,
+the sequencer, the two output-merge arms, the LMS, the register port, the
+reset synchronizers and slice reset pipeline, the clock-gating control and
+the BIST control.
+
+Number formats
+--------------
+
+All values are two's complement unless stated. A complex value has a real
+(I) and an imaginary (Q) part of the same format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Quantity
+     - Width
+     - Format
+   * - received symbol r
+     - 6
+     - integer, unit u (one step of the carrier-recovery output)
+   * - taps c0, c1, h1
+     - 8
+     - six fractional bits, range -2 to 127/64
+   * - filtered symbol z
+     - 9
+     - half units (u/2), saturated to -256 to 255
+   * - tail t(p)
+     - 9
+     - half units
+   * - distance d
+     - 7
+     - half units, saturated to -63 to 63
+   * - branch metric
+     - 13
+     - squared half units, at most 7938
+   * - path metric
+     - 15
+     - squared half units, modulo 2^15
+   * - error-sum word
+     - 16
+     - see `Error sums`_
+
+Constellation and subsets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 16QAM point has a level index on each axis, Iidx and Qidx, from 0 to 3. The
+level values are -3, -1, +1 and +3 in units of A = 6 u, which is -36, -12, +12
+and +36 in half units. The decision code of a point is the 4-bit value
+{Iidx[1:0], Qidx[1:0]}.
+
+Set partitioning splits the 16 points into four subsets of four points. The
+subset of a point is j = {Iidx[0], Qidx[0]} and its index within the subset
+is {Iidx[1], Qidx[1]}. Within a subset the points are 4A apart on each axis,
+so the nearest point is found on each axis separately against one threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subset bit on an axis
+     - Low level (index bit 0)
+     - High level (index bit 1)
+     - High chosen when
+   * - 0
+     - -36
+     - +12
+     - u >= -12
+   * - 1
+     - -12
+     - +36
+     - u >= 12
+
+Window
+------
+
+A window holds 128 symbols r(0) to r(127) and the symbol r(-1) before them.
+Indices 0 to 15 are the leading overlap (the last 16 symbols of the previous
+valid block), 16 to 111 the block's own symbols and 112 to 127 the trailing
+overlap (the first 16 symbols of the next valid block). A window spans 22
+valid bus words. Window index i lies in window word (i + 2) div 6, lane
+(i + 2) mod 6, and r(-1) is lane 1 of window word 0. Window word 3 is the
+block's marker word. Window words 0 to 2 are words 13 to 15 of the previous
+valid block and window words 19 to 21 are words 0 to 2 of the next.
+
+A symbol of the window is zero when its word was not captured. That happens
+in two cases. The first block after idle has no previous block, so window
+words 0 to 2 (with r(-1)) are zero. When traffic ends, every word of the open
+window that has not been captured is zero.
+
+Bus word layout
+~~~~~~~~~~~~~~~
+
+``sym_data`` carries six symbols of X in bits 71:0 and six of Y in bits
+143:72. Lane l of a polarization occupies 12 bits at offset 12 l within its
+half, I in the low six bits and Q in the high six bits. ``dec_data`` carries
+the six X decisions in bits 23:0 and the six Y decisions in bits 47:24, lane l
+at offset 4 l within its half.
+
+Post-filter
+-----------
+
+For window index k from 0 to 127::
+
+    zr_full = c0r*r(k).I - c0i*r(k).Q + c1r*r(k-1).I - c1i*r(k-1).Q
+    zi_full = c0r*r(k).Q + c0i*r(k).I + c1r*r(k-1).Q + c1i*r(k-1).I
+    z.I = sat9((zr_full + 16) >>> 5)
+    z.Q = sat9((zi_full + 16) >>> 5)
+
+``>>>`` is an arithmetic shift, so the sum of 16 rounds half up. sat9 limits
+to -256 to 255.
+
+Branch-metric array
+-------------------
+
+The previous point p has level values PI and PQ in units of A (-3, -1, 1, 3).
+Its tail, in half units, is::
+
+    tr = h1r*PI - h1i*PQ
+    ti = h1r*PQ + h1i*PI
+    t.I = (12*tr + 32) >>> 6
+    t.Q = (12*ti + 32) >>> 6
+
+For each of the 16 points p and each axis, u = z - t(p) on that axis. For
+each subset bit a of that axis, the high level is chosen by the threshold of
+the table above, and d = sat63(u - level), where sat63 limits to -63 to 63.
+The metric for point p and subset j = {a, b} is::
+
+    bm(p, j) = dI(a)^2 + dQ(b)^2
+
+with the point index {index bit of I for a, index bit of Q for b}. The array
+gives 64 metrics and 64 point indices each cycle.
+
+Add-compare-select
+------------------
+
+The state is the subset of the newest decided point. Each state s keeps a path
+metric pm(s) and its newest point p(s), which always lies in subset s. Before
+index 0, every pm(s) is 0 and p(s) is the point of subset s with index 0
+(Iidx = {0, s[1]}, Qidx = {0, s[0]}).
+
+At index k, for each new state j and each predecessor s, the candidate is
+pm(s) + bm(p(s), j) modulo 2^15. The new path metric of j is the least
+candidate and the winner is its predecessor. The comparison is modular: a is
+less than b when bit 14 of (a - b) modulo 2^15 is 1. Candidates are compared
+in pairs, s = 0 with 1 and 2 with 3, and then the two winners. On equal
+metrics the lower predecessor index wins, so the result is the lowest index
+among the least candidates.
+
+The modular comparison is exact because the path metrics never spread by more
+than the largest branch metric. Each new pm(j) lies between the old minimum m
+and m + 7938, so the candidates lie within 2 x 7938 = 15876 of one another,
+which is below 2^14.
+
+The decision of state j at index k is 4 bits, {s[1:0], point index[1:0]},
+where s is the winner and the point index is that of bm(p(s), j). The newest
+point of j becomes the point of subset j with that index. The survivor word of
+a step holds the four decisions, state j at bits 4j+3:4j.
+
+Traceback
+---------
+
+After index 127 the best state is the one with the least path metric, by the
+modular comparison, the lowest index winning a tie. From the best state j at
+k = 127 down to k = 0, the decision {s, n} of state j at step k gives the
+point of step k, code {n[1], j[1], n[0], j[0]}, and the state at k - 1 is s.
+The decisions of indices 16 to 111 are delivered in order.
+
+Error sums
+----------
+
+At each index the tentative decision is taken from the state j* with the
+least new path metric (lowest index on a tie). Its winning branch gives the
+error e(k) = (dI, dQ), the two saturated distances of that branch, which is
+z(k) - x(k) - h1 x(k-1) in half units, with x(k) the point chosen for j* and
+x(k-1) the newest point of its predecessor. For k from 16 to 111 the engine
+accumulates three complex sums in 20 bits::
+
+    S0 += e * conj(r(k))       re: eI*rI + eQ*rQ    im: eQ*rI - eI*rQ
+    S1 += e * conj(r(k-1))
+    S2 += e * conj(X(k-1))
+
+where r is the window symbol in units and X(k-1) is x(k-1) in half units
+(-36, -12, 12, 36 on each axis). A sum's word is S >>> 4, which fits in 16
+bits: every term is at most 63 x 36 x 2 = 4536, and 96 terms give 435456,
+which is 27216 after the shift. The six words of engine 0 are S0.re, S0.im,
+S1.re, S1.im, S2.re and S2.im, followed by the six of engine 1. A slice sends
+them on ``err_data`` in the first 12 cycles of its output slot.
+
+LMS adaptation
+--------------
+
+The top keeps a 16-bit accumulator with 14 fractional bits for each real and
+imaginary part of c0, c1 and h1 of each polarization. A tap is the
+accumulator rounded to 8 bits: sat8((acc + 128) >>> 8).
+
+When the LMS is enabled (CONTROL.lms_enable), the twelve words of each block
+update the accumulators once all twelve have arrived, with g = CONTROL.gain::
+
+    c0 = sat16(c0 - (S0 >>> g))
+    c1 = sat16(c1 - (S1 >>> g))
+    h1 = sat16(h1 + (S2 >>> g))
+
+for the real and imaginary parts of each polarization. The signs follow the
+gradient of |e|^2 with respect to each tap.
+
+Tap timing
+~~~~~~~~~~
+
+Block timing is counted from cycle t_v, the cycle in which block v's marker
+word is on the ``sym_`` pins. Block v processes its whole window with the taps
+that the tap registers hold in cycle t_v + 4. The accumulators take block u's
+update in cycle t_u + 210, so the new taps are held from t_u + 211 on. Block
+v therefore uses exactly the updates of the blocks u with
+t_u + 211 <= t_v + 4. A register write to a tap takes effect in the same way,
+from the cycle after the core domain performs it.
+
+Block schedule
+--------------
+
+The sequencer counts valid bus words (``sym_valid`` = 1) from each accepted
+marker. ``sym_marker`` is only sampled with ``sym_valid``. The marker word is
+word 0 of its block. The stream continues across invalid cycles, so a window
+can span a gap, as it does in the 400G mode, where ``sym_valid`` is high on
+alternate blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Sequencer action
+   * - marker with no traffic
+     - Traffic starts. The block goes to the next slice in turn, as a first
+       block with zero leading overlap.
+   * - valid word 13 of a block
+     - The next slice in turn starts capturing the next window (window
+       word 0), before that block's marker is known.
+   * - marker at valid word 16
+     - The block is accepted. Its window was started at word 13 of the
+       previous block.
+   * - marker at valid word 1 to 15 (early)
+     - Ignored and counted in MARKER_ERRORS.early. The word counts as an
+       ordinary word of the open block.
+   * - marker at valid word 17 or later (late)
+     - Counted in MARKER_ERRORS.late. Traffic ends as below, and this marker
+       starts new traffic as a first block.
+   * - no marker in the 32 cycles after a marker
+     - Traffic ends in the 33rd cycle. The open window closes, its uncaptured
+       words are zero, its decisions leave as usual, and the capture started
+       at word 13 is cancelled.
+
+The slice pointer moves on by one for every block and never resets except by
+the core reset, so the slice that takes the first block of new traffic is the
+one whose guessed capture was cancelled. That slice is always free: its last
+block started 128 cycles before the next one would have, as at full load.
+
+Each engine's ACS is timed from its own block's marker. Window index 0 is
+processed 13 cycles after the marker word reaches the slice, and index i
+follows i cycles later. Index 112 is then needed 125 cycles after the marker,
+while it arrives 16 cycles after it at full load and 32 in the 400G mode.
+
+Cluster timing
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle of the marker word
+   * - on the ``sym_`` pins
+     - t_v
+   * - in the input register
+     - t_v + 1
+   * - leaves the wake-up delay
+     - t_v + 4
+   * - at the ``sym_`` inputs of a slice k stages out
+     - t_v + 4 + k
+   * - word 0 of the block's decisions on the ``dec_`` pins
+     - t_v + 198
+
+Slices 3 and 4 are one broadcast stage from the centre, slices 2 and 5 two,
+slices 1 and 6 three and slices 0 and 7 four. The sequencer starts each
+slice's output slot early by twice its stage count, so every block leaves
+exactly 198 cycles after its marker, whatever its slice. Word w of a block's
+decisions leaves in cycle t_v + 198 + w, with the decisions of window indices
+16 + 6w to 21 + 6w. ``dec_valid`` is high in those 16 cycles only.
+``dec_data`` is zero whenever ``dec_valid`` is low. Every symbol has the same
+latency of 198 cycles from the pins to the pins, below the limit of 300.
+
+The latency splits as 4 cycles of input stage and wake-up delay, up to 4 of
+broadcast, 13 + 127 of ACS, 4 of survivor flush, 32 of traceback, and the
+output slot and merge. The slot starts between 184 and 190 cycles after the
+marker reaches the slice, so the traceback has finished in every slice.
+
+Slice interface timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+All ``seq_`` strobes travel with the broadcast word that they refer to, so a
+slice sees them in the same cycle as that word on its ``sym_`` inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Strobe
+     - Meaning at the slice
+   * - ``seq_capture``
+     - This valid word is window word 0 of a new window for this slice.
+   * - ``seq_first``
+     - With ``seq_capture``: the window has no leading overlap and this word
+       (its marker word) is window word 3.
+   * - ``seq_block``
+     - This valid word is the marker word of a block for this slice. The ACS
+       processes index 0 13 cycles later. The taps on ``coef_data`` in this
+       cycle are loaded for the block.
+   * - ``seq_cancel``
+     - The window started by the last ``seq_capture`` is discarded. Its half
+       of the buffer is used by the next window.
+   * - ``seq_close``
+     - Traffic has ended. The open window takes no more words.
+   * - ``seq_slot``
+     - The output slot of the slice's oldest finished block starts. The slice
+       drives word 0 on ``dec_data`` and ``err_data`` in the next cycle and
+       words 1 to 15 in the cycles after that.
+
+After ``seq_capture`` the capture writes every valid word until the window
+holds window word 21 or until ``seq_close`` or ``seq_cancel``. A word
+carrying ``seq_close`` is not captured. ``err_valid`` is high with the first
+12 words of the slot. Outside its slot a slice drives ``dec_valid``,
+``dec_data``, ``err_valid`` and ``err_data`` at zero.
+
+Memories
+--------
+
+Every SRAM is the kit's 64 x 64 register file with one read and one write
+port, behind the wrapper ``sram_1r1w_64x64``. A slice has six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Contents
+     - Access
+   * - window buffer A, per engine
+     - lanes 0 to 2 of each window word, bits 35:0; words 0 to 21 (half 0)
+       or 32 to 53 (half 1)
+     - one write per captured word, one read per three symbols
+   * - window buffer B, per engine
+     - lanes 3 to 5, same addresses
+     - as A
+   * - survivor memory, per engine
+     - survivor words of steps 4w to 4w+3 at word w, step 4w+m in bits
+       16m+15:16m; words 0 to 31 for even blocks of the engine and 32 to 63
+       for odd ones
+     - one write per four steps, one read per traceback cycle
+
+The read data of a window half is used from the block's ``seq_block`` until
+its last ACS index, while the capture of the engine's next window writes the
+other half. The write mask of every SRAM is all ones. Read and write enables
+are low in every idle cycle, and each SRAM port's clock is gated by its
+enable.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own clock domain. The released core
+reset reaches each slice as a synchronous reset through a pipeline of two
+registers in the west block and one per broadcast stage. Every flip-flop other
+than the synchronizers has a synchronous reset or none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles with the clock running
+     - Every core register, the LMS taps and all blocks in flight are
+       cleared, so ``dec_valid`` stays low until new traffic. The core is
+       ready 16 cycles after the release. Until then markers are ignored and
+       register requests are held. A register request that was acknowledged
+       before the reset keeps ``reg_ack`` high until ``reg_req`` falls and is
+       not performed again. A request not yet acknowledged is performed once
+       after the core is ready.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles with the clock running
+     - ``reg_ack``, ``bist_done`` and ``bist_fail`` go low and the register
+       port ignores ``reg_req`` until 3 ``clk_reg`` cycles after the release.
+       Traffic and the core registers are not affected. A request in
+       progress is either performed once or not at all, so the host repeats
+       it.
+
+Thirty-two core cycles cover the two synchronizer stages, the six-stage slice
+reset pipeline and the two ``clk_reg`` cycles (18 core cycles) that the
+acknowledge path needs to settle. Both resets may be asserted together, in any
+order and overlap.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``clk_reg``. The host sets
+``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. The
+request crosses to ``clk_core`` through a synchronizer, where the registers
+live, and the access is performed there exactly once. ``reg_ack`` then rises,
+with ``reg_rdata`` valid for a read. The host lowers ``reg_req`` and the port
+lowers ``reg_ack``. The host raises a new request only after ``reg_ack`` has
+fallen. The register map is in the interface description.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - 33 ps / 8 ps
+   * - ``clk_reg``
+     - 8 ns
+     - 10 ns
+     - 250 ps / 8 ps
+
+The clocks are asynchronous. The SDC bounds each synchronized crossing by
+``set_max_delay`` and cuts nothing else between them. In ``shift``
+``scan_en`` and ``test_mode`` are 1.
+
+Clock gating
+------------
+
+Every gate is an ICG cell behind the wrapper ``clock_gate``, transparent when
+``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Open while
+   * - strip gate, at the root in the west block
+     - a valid word is in the input stage or wake-up delay, a block is in
+       flight, the slice reset pipeline is asserted or draining, or BIST
+       runs. It stops every slice and both bus arms.
+   * - broadcast stage
+     - a slice beyond the stage is capturing or starting a block
+   * - merge stage
+     - a slice beyond the stage is in its output slot
+   * - engine datapath (post-filter, metrics, ACS)
+     - from the block's ``seq_block`` to its last ACS index
+   * - capture, traceback, output buffer, error-sum output
+     - each only while it works
+   * - SRAM read and write clocks
+     - each port's enable
+
+The input register and the wake-up delay are clocked ahead of the strip gate,
+with their own enable. The wake-up delay gives the strip gate's enable three
+cycles to reach the root, about 550 um from the centre, before the first word
+leaves for the broadcast. The sequencer, LMS and registers run on the core
+clock ahead of the strip gate.
+
+Scan
+----
+
+Every flip-flop is on a scan chain and no chain mixes clock domains. A slice
+has four chains. The cluster has 16 chains on ``clk_core``, each threading two
+slices' chains and part of the top's flops, and one on ``clk_reg``. When
+``test_mode`` is 1 each reset synchronizer passes its reset pin straight
+through, so that a pattern shifting through a synchronizer does not clear its
+domain.
+
+BIST
+----
+
+A BIST request comes from a rising edge on ``bist_start`` or a write of 1 to
+BIST_CONTROL.start. From the request on, markers are ignored. BIST starts once
+no block is in flight, runs the march below on all 48 SRAMs at once, and ends
+with ``bist_done`` high and ``bist_fail`` high if any SRAM failed. Blocks that
+arrive between the request and the end of BIST are dropped without
+``dec_valid``. Traffic resumes at the first marker after BIST ends, as a first
+block.
+
+The march is ascending w0; ascending r0 w1; ascending r1 w0; descending r0 w1;
+descending r1 w0; ascending r0, with all-zero and all-one words. It takes at
+most 1,000 core cycles.
+
+Floorplan
+---------
+
+The die is a strip. From 30,000 cells at about 0.14 um2 each, with 15 %
+growth through scan, repair and the tree, a slice needs about 4,800 um2 of
+cells and 1,404 um2 of SRAM (six of 8.36 x 28.0 um). At 54 % utilization that
+gives a core of about 11,500 um2, first taken as 125 x 92 um. The cluster is
+then a north stripe of 15 um for the broadcast bus, the slices, a south stripe
+of 12 um for the merge, 10 um channels between slices and a 30 um west block,
+about 1,105 x 124 um with a ratio of about 8.9. The outline is fixed at RTL
+freeze from the slice's measured utilization.
+
+Inside a slice the six SRAMs stand in a double column at the centre, three
+high with 2 um halos. Engine 0's SRAMs have their pins facing west and engine
+1's are mirrored to face east. The window buffers are at the top of the
+column and the survivor SRAMs at the bottom, following the data from the
+north edge to the south. The broadcast pins of the slice are on its north
+edge, and its decision and error pins on its south edge.
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power plan
+----------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps over the slices and the stripes, and an M8 and
+M9 mesh fed from bumps on a 50 um pitch, VDD and VSS alternating. The limit
+of 3 % static drop at 1.25 times full load is 2.4 % at the full-load workload,
+shared as 0.4 % inside the slice and 2.0 % in the top.
