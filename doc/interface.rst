@@ -152,8 +152,22 @@ Register port handshake
 #. The host lowers ``reg_req``.
 #. ``reg_ack`` falls. Only then may the host raise ``reg_req`` again.
 
-A read or write completes within 12 ``clk_reg`` cycles when the core is
-ready. ``reg_rdata`` is zero while ``reg_ack`` is low.
+When the core is ready, ``reg_ack`` rises within 12 ``clk_reg`` cycles of
+``reg_req`` rising and falls within 12 cycles of ``reg_req`` falling.
+``reg_rdata`` is zero while ``reg_ack`` is low. Unaligned addresses are
+unlisted addresses, and the write-only BIST_CONTROL reads as zero.
+
+While ``rst_reg_n`` is asserted the host must hold ``reg_req`` low. A request
+that had not been acknowledged when ``rst_reg_n`` was asserted is repeated by
+the host after the release. A request still high at the release is taken as a
+new request, so a host that keeps ``reg_req`` high through the reset must keep
+its address and data too.
+
+A core reset does not repeat a request whose ``reg_ack`` reached the pin
+before ``rst_core_n`` was asserted. For a request acknowledged during the
+reset either outcome is allowed, and ``dec_valid`` may still be high for up to
+8 core cycles after ``rst_core_n`` is asserted, as words already in the
+output stage leave.
 
 Registers
 ---------

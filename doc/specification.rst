@@ -318,6 +318,17 @@ alternate blocks.
        words are zero, its decisions leave as usual, and the capture started
        at word 13 is cancelled.
 
+Valid words are counted from the last accepted marker, the marker word being
+word 0, and the count goes on past 16 while no marker comes. An early marker
+does not restart the 32-cycle count. The end of traffic takes effect first in
+its cycle, so the valid word of the 33rd cycle is not captured by the old
+windows, and a marker in that cycle starts a first block without being
+counted as late. A late marker's own word is captured only as window word 3
+of its new first block. The end of traffic closes every window still
+capturing, which in the 400G mode includes the previous block's trailing
+overlap. BLOCKS counts every accepted block, first blocks included. The LMS
+uses the lms_enable and gain that stand in the cycle of the update.
+
 The slice pointer moves on by one for every block and never resets except by
 the core reset, so the slice that takes the first block of new traffic is the
 one whose guessed capture was cancelled. That slice is always free: its last

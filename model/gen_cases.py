@@ -1,0 +1,210 @@
+import random
+import sys
+import time
+from pathlib import Path
+
+# make vectors runs this file as a script, so the repository root goes on the path
+if not __package__:
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.channel import CHANNELS, Line, nominal_taps
+from model.mlse import BLOCK_WORDS, DECISION_DELAY, LMS_UPDATE, pack_word, simulate, tap_register
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+MIN_DRAIN = 300
+
+
+def control_word(lms_enable, gain):
+    return (gain << 4) | int(lms_enable)
+
+
+def tap_words(taps):
+    return [tap_register(taps[2 * n], taps[2 * n + 1]) for n in range(3)]
+
+
+NOMINAL = [nominal_taps(channel, 100 + p) for p, channel in enumerate(CHANNELS)]
+NOMINAL_REGISTERS = tap_words(NOMINAL[0]) + tap_words(NOMINAL[1])
+
+
+class Traffic:
+    def __init__(self, seed, noise=True):
+        self.lines = [Line(channel, 2 * seed + p, noise) for p, channel in enumerate(CHANNELS)]
+        self.junk = random.Random(seed + 1000)
+        self.stimulus = []
+        self.sent = {}
+
+    @property
+    def cycle(self):
+        return len(self.stimulus)
+
+    def word(self, marker=False):
+        lanes = [[line.next()[1] for _ in range(6)] for line in self.lines]
+        self.sent[self.cycle] = [line.sent[-6:] for line in self.lines]
+        self.stimulus.append((1, int(marker), pack_word(*lanes)))
+
+    def block(self, words=BLOCK_WORDS, marker=True):
+        for w in range(words):
+            self.word(marker and w == 0)
+
+    def full_scale_value(self):
+        return self.junk.choice((-32, 31, self.junk.randrange(-32, 32)))
+
+    def full_scale_block(self):
+        # symbols over the whole 6-bit range and often at its ends, so that
+        # distances saturate and path metrics wrap within the block
+        for w in range(BLOCK_WORDS):
+            lanes = [[(self.full_scale_value(), self.full_scale_value()) for _ in range(6)] for _ in range(2)]
+            self.stimulus.append((1, int(w == 0), pack_word(*lanes)))
+
+    def idle(self, cycles, junk=False):
+        # invalid cycles can carry anything, including a marker bit
+        for _ in range(cycles):
+            if junk:
+                self.stimulus.append((0, self.junk.randrange(2), self.junk.getrandbits(144)))
+            else:
+                self.stimulus.append((0, 0, 0))
+
+
+def symbol_errors(traffic, result):
+    outputs = dict(result.outputs)
+    errors = 0
+    count = 0
+    for block in result.history:
+        cycles = [c for c in sorted(traffic.sent) if c >= block.marker_cycle][:BLOCK_WORDS]
+        for w, cycle in enumerate(cycles):
+            data = outputs[block.marker_cycle + DECISION_DELAY + w]
+            for p in range(2):
+                for lane in range(6):
+                    count += 1
+                    errors += (data >> (24 * p + 4 * lane)) & 15 != traffic.sent[cycle][p][lane]
+    return errors, count
+
+
+def write_case(name, traffic, control, registers):
+    result = simulate(traffic.stimulus, control, registers, MIN_DRAIN)
+    last = max([c for c, _ in result.outputs] + [b.marker_cycle + LMS_UPDATE for b in result.history])
+    drain = max(MIN_DRAIN, last - len(traffic.stimulus) + 32)
+
+    folder = CASES_DIR / name
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "stim.hex", "w") as f:
+        for valid, marker, data in traffic.stimulus:
+            f.write(f"{(valid << 145) | (marker << 144) | data:037x}\n")
+    with open(folder / "expect.hex", "w") as f:
+        for cycle, data in result.outputs:
+            f.write(f"{cycle:08x}{data:012x}\n")
+    config = [len(traffic.stimulus), len(result.outputs), control] + list(registers)
+    config += result.registers + [result.marker_errors, result.blocks, drain]
+    with open(folder / "config.hex", "w") as f:
+        for value in config:
+            f.write(f"{value & 0xFFFFFFFF:08x}\n")
+    return result
+
+
+# cases
+
+def workload():
+    traffic = Traffic(1)
+    for _ in range(64):
+        traffic.block()
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+def half_load():
+    traffic = Traffic(2)
+    for _ in range(24):
+        traffic.block()
+        traffic.idle(16)
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+def idle_after():
+    traffic = Traffic(3)
+    for _ in range(16):
+        traffic.block()
+    traffic.idle(640)
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+def stop_midstream():
+    traffic = Traffic(4)
+    for _ in range(12):
+        traffic.block()
+    traffic.block(words=8)
+    return traffic, control_word(False, 6), NOMINAL_REGISTERS
+
+
+def gap_single():
+    traffic = Traffic(5)
+    for _ in range(6):
+        traffic.block()
+    traffic.idle(48)
+    traffic.block()
+    traffic.idle(48)
+    traffic.idle(16, junk=True)
+    traffic.full_scale_block()
+    traffic.idle(16, junk=True)
+    traffic.idle(24)
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+# gain and phase of c0 off by about 12 %, tail at half its value
+DETUNED = [[56, 4] + taps[2:4] + [12, 0] for taps in NOMINAL]
+
+
+def lms():
+    traffic = Traffic(6)
+    # 400G spacing, with a few gaps shortened so that some block pairs lie
+    # exactly 207 and 206 cycles apart, either side of the tap-timing limit
+    gaps = {3: 0, 4: 15, 18: 14, 19: 0}
+    for b in range(30):
+        traffic.block()
+        traffic.idle(gaps.get(b, 16), junk=True)
+    return traffic, control_word(True, 2), tap_words(DETUNED[0]) + tap_words(DETUNED[1])
+
+
+def markers():
+    traffic = Traffic(7)
+    for b in range(24):
+        if b == 3:
+            traffic.block(words=5)
+            traffic.word(marker=True)
+            traffic.block(words=10, marker=False)
+        elif b == 8:
+            traffic.block(words=17)
+        elif b == 13:
+            traffic.block(marker=False)
+        elif b == 18:
+            traffic.block(marker=False)
+            traffic.idle(1, junk=True)
+        else:
+            traffic.block()
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+CASES = {
+    "workload": workload,
+    "half_load": half_load,
+    "idle_after": idle_after,
+    "stop_midstream": stop_midstream,
+    "gap_single": gap_single,
+    "lms": lms,
+    "markers": markers,
+}
+
+
+def main():
+    begin = time.time()
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        traffic, control, registers = CASES[name]()
+        result = write_case(name, traffic, control, registers)
+        errors, count = symbol_errors(traffic, result)
+        print(f"{name:15s} {len(traffic.stimulus):5d} cycles {result.blocks:3d} blocks "
+              f"{len(result.outputs):5d} words  SER {errors / count:.4f}  "
+              f"MARKER_ERRORS {result.marker_errors:08x}  taps {' '.join(f'{t:04x}' for t in result.registers)}")
+    print(f"{time.time() - begin:.1f} s")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,137 @@
+module mlse_slice #(
+  parameter int ENGINES = 2
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         sym_valid,
+  input  logic         sym_marker,
+  input  logic [143:0] sym_data,
+  input  logic         seq_capture,
+  input  logic         seq_first,
+  input  logic         seq_block,
+  input  logic         seq_cancel,
+  input  logic         seq_close,
+  input  logic         seq_slot,
+  input  logic [95:0]  coef_data,
+  output logic         dec_valid,
+  output logic [47:0]  dec_data,
+  output logic         err_valid,
+  output logic [15:0]  err_data,
+  input  logic         bist_start,
+  output logic         bist_done,
+  output logic [5:0]   bist_fail,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
+);
+
+  localparam int MEMORIES = 3 * ENGINES;
+  localparam logic [3:0] LAST_ERROR_WORD = 4'd11;
+
+  logic [1:0]                out_valid;
+  logic [1:0][23:0]          out_dec;
+  logic [1:0][5:0][15:0]     err_words;
+  logic                      bist_active;
+  logic                      bist_ren;
+  logic [5:0]                bist_raddr;
+  logic                      bist_wen;
+  logic [5:0]                bist_waddr;
+  logic                      bist_pattern;
+  logic [MEMORIES-1:0][63:0] memory_rdata;
+  logic                      error_gclk;
+  logic                      error_enable;
+  logic [3:0]                error_word;
+  logic [3:0]                error_select;
+  logic [11:0][15:0]         slot_words;
+
+  // engines, X on engine 0 and Y on engine 1
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    if (e < ENGINES) begin : g_present
+      mlse_engine u_engine (
+        .clk          (clk_core),
+        .rst_n        (rst_core_n),
+        .test_mode    (test_mode),
+        .sym_valid    (sym_valid),
+        .sym_lanes    (sym_data[72*e +: 72]),
+        .seq_capture  (seq_capture),
+        .seq_first    (seq_first),
+        .seq_block    (seq_block),
+        .seq_cancel   (seq_cancel),
+        .seq_close    (seq_close),
+        .seq_slot     (seq_slot),
+        .taps         (coef_data[48*e +: 48]),
+        .out_valid    (out_valid[e]),
+        .out_dec      (out_dec[e]),
+        .err_words    (err_words[e]),
+        .bist_active  (bist_active),
+        .bist_ren     (bist_ren),
+        .bist_raddr   (bist_raddr),
+        .bist_wen     (bist_wen),
+        .bist_waddr   (bist_waddr),
+        .bist_pattern (bist_pattern),
+        .memory_rdata (memory_rdata[3*e +: 3])
+      );
+    end else begin : g_absent
+      assign out_valid[e] = 1'b0;
+      assign out_dec[e] = 24'd0;
+      assign err_words[e] = '0;
+    end
+  end
+
+  // decisions leave straight from the engines' output registers
+  assign dec_valid = out_valid[0];
+  assign dec_data = {out_dec[1], out_dec[0]};
+
+  // error words, six of each engine in the first 12 cycles of the slot
+  assign error_enable = ~rst_core_n | seq_slot | err_valid;
+
+  clock_gate u_error_gate (
+    .clk       (clk_core),
+    .enable    (error_enable),
+    .test_mode (test_mode),
+    .gclk      (error_gclk)
+  );
+
+  assign slot_words = err_words;
+  assign error_select = seq_slot ? 4'd0 : error_word;
+
+  always_ff @(posedge error_gclk) begin
+    if (!rst_core_n) begin
+      err_valid <= 1'b0;
+      err_data <= 16'd0;
+      error_word <= 4'd0;
+    end else if (seq_slot | (err_valid & (error_word <= LAST_ERROR_WORD))) begin
+      err_valid <= 1'b1;
+      err_data <= slot_words[error_select];
+      error_word <= error_select + 4'd1;
+    end else begin
+      err_valid <= 1'b0;
+      err_data <= 16'd0;
+      error_word <= 4'd0;
+    end
+  end
+
+  // march over the six memories
+  slice_bist #(
+    .MEMORIES (MEMORIES)
+  ) u_bist (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .active     (bist_active),
+    .ren        (bist_ren),
+    .raddr      (bist_raddr),
+    .wen        (bist_wen),
+    .waddr      (bist_waddr),
+    .pattern    (bist_pattern),
+    .rdata      (memory_rdata)
+  );
+
+  // chains are stitched in the flow
+  assign scan_out = 4'd0;
+
+endmodule

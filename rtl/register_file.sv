@@ -1,0 +1,165 @@
+module register_file (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ready,
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [11:0] request_address,
+  input  logic [15:0] request_wdata,
+  output logic        served,
+  output logic [31:0] served_rdata,
+  input  logic        traffic,
+  input  logic        early_marker,
+  input  logic        late_marker,
+  input  logic        block_delivered,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic [47:0] bist_fail_flags,
+  input  logic [95:0] taps,
+  output logic        lms_enable,
+  output logic [3:0]  gain,
+  output logic        bist_request,
+  output logic        tap_write,
+  output logic        tap_polarization,
+  output logic [1:0]  tap_number,
+  output logic [15:0] tap_value
+);
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_MARKER_ERRORS = 12'h00c;
+  localparam logic [11:0] ADDRESS_BIST_CONTROL = 12'h010;
+  localparam logic [11:0] ADDRESS_BIST_FAIL_LO = 12'h014;
+  localparam logic [11:0] ADDRESS_BIST_FAIL_HI = 12'h018;
+  localparam logic [11:0] ADDRESS_BLOCKS = 12'h01c;
+  localparam logic [11:0] ADDRESS_TAP_X_C0 = 12'h100;
+  localparam logic [11:0] ADDRESS_TAP_X_C1 = 12'h104;
+  localparam logic [11:0] ADDRESS_TAP_X_H1 = 12'h108;
+  localparam logic [11:0] ADDRESS_TAP_Y_C0 = 12'h110;
+  localparam logic [11:0] ADDRESS_TAP_Y_C1 = 12'h114;
+  localparam logic [11:0] ADDRESS_TAP_Y_H1 = 12'h118;
+  localparam logic [31:0] IDENTITY = 32'h4d4c5345;
+
+  logic        request_sync;
+  logic        access;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [15:0] access_wdata;
+  logic        write;
+  logic        tap_address;
+  logic [31:0] read_value;
+
+  synchronizer #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // capture the held request, perform it in the next cycle, acknowledge until the request falls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+      served <= 1'b0;
+    end else begin
+      access <= request_sync & ready & ~access & ~served;
+      if (access)
+        served <= 1'b1;
+      else if (!request_sync)
+        served <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_sync & ready & ~access & ~served) begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  assign write = access & access_write;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lms_enable <= 1'b0;
+      gain <= 4'd6;
+    end else if (write & (access_address == ADDRESS_CONTROL)) begin
+      lms_enable <= access_wdata[0];
+      gain <= access_wdata[7:4];
+    end
+  end
+
+  // counters; a clearing write wins over an error in the same cycle
+  logic [15:0] early_count;
+  logic [15:0] late_count;
+  logic [31:0] block_count;
+  logic        clear_errors;
+
+  assign clear_errors = write & (access_address == ADDRESS_MARKER_ERRORS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_count <= 16'd0;
+      late_count <= 16'd0;
+    end else if (clear_errors) begin
+      early_count <= 16'd0;
+      late_count <= 16'd0;
+    end else begin
+      if (early_marker)
+        early_count <= early_count + 16'd1;
+      if (late_marker)
+        late_count <= late_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      block_count <= 32'd0;
+    else if (block_delivered)
+      block_count <= block_count + 32'd1;
+  end
+
+  // march request
+  assign bist_request = write & (access_address == ADDRESS_BIST_CONTROL) & access_wdata[0];
+
+  // tap writes go to the accumulators
+  assign tap_address = (access_address == ADDRESS_TAP_X_C0) | (access_address == ADDRESS_TAP_X_C1) | (access_address == ADDRESS_TAP_X_H1) | (access_address == ADDRESS_TAP_Y_C0) | (access_address == ADDRESS_TAP_Y_C1) | (access_address == ADDRESS_TAP_Y_H1);
+  assign tap_write = write & tap_address;
+  assign tap_polarization = access_address[4];
+  assign tap_number = access_address[3:2];
+  assign tap_value = access_wdata[15:0];
+
+  // read
+  always_comb begin
+    case (access_address)
+      ADDRESS_ID: read_value = IDENTITY;
+      ADDRESS_CONTROL: read_value = {24'd0, gain, 3'd0, lms_enable};
+      ADDRESS_STATUS: read_value = {28'd0, bist_fail, bist_done, bist_busy, traffic};
+      ADDRESS_MARKER_ERRORS: read_value = {late_count, early_count};
+      ADDRESS_BIST_FAIL_LO: read_value = {8'd0, bist_fail_flags[23:0]};
+      ADDRESS_BIST_FAIL_HI: read_value = {8'd0, bist_fail_flags[47:24]};
+      ADDRESS_BLOCKS: read_value = block_count;
+      ADDRESS_TAP_X_C0: read_value = {16'd0, taps[15:0]};
+      ADDRESS_TAP_X_C1: read_value = {16'd0, taps[31:16]};
+      ADDRESS_TAP_X_H1: read_value = {16'd0, taps[47:32]};
+      ADDRESS_TAP_Y_C0: read_value = {16'd0, taps[63:48]};
+      ADDRESS_TAP_Y_C1: read_value = {16'd0, taps[79:64]};
+      ADDRESS_TAP_Y_H1: read_value = {16'd0, taps[95:80]};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // not reset, so a core reset cannot change it while the port samples it
+  always_ff @(posedge clk) begin
+    if (access)
+      served_rdata <= access_write ? 32'd0 : read_value;
+  end
+
+endmodule

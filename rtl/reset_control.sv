@@ -1,0 +1,49 @@
+module reset_control (
+  input  logic clk_core,
+  input  logic clk_reg,
+  input  logic rst_core_n,
+  input  logic rst_reg_n,
+  input  logic test_mode,
+  output logic core_rst_n,
+  output logic reg_rst_n,
+  output logic slice_rst_n,
+  output logic ready
+);
+
+  localparam logic [4:0] READY_CYCLES = 5'd16;
+
+  reset_sync u_core_sync (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_n)
+  );
+
+  reset_sync u_reg_sync (
+    .clk         (clk_reg),
+    .rst_async_n (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_n       (reg_rst_n)
+  );
+
+  // first two registers of the slice reset pipeline; the broadcast stages add one each
+  logic slice_first_n;
+
+  always_ff @(posedge clk_core) begin
+    slice_first_n <= core_rst_n;
+    slice_rst_n <= slice_first_n;
+  end
+
+  // core ready 16 cycles after the release, once every slice is out of reset
+  logic [4:0] ready_count;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      ready_count <= 5'd0;
+    else if (ready_count != READY_CYCLES)
+      ready_count <= ready_count + 5'd1;
+  end
+
+  assign ready = ready_count == READY_CYCLES;
+
+endmodule

@@ -1,0 +1,25 @@
+include = "signoff/mlse_slice.limits.toml"
+design = "designs/mlse_slice.json"
+
+[files]
+synth = "build/mlse_slice/synth.v"
+odb = "build/mlse_slice/6_final.odb"
+gds = "build/mlse_slice/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the ports exist in the RTL tied low"
