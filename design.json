@@ -90,10 +90,12 @@
       "+test=stop_midstream",
       "+test=gap_single",
       "+test=lms",
+      "+test=lms_step",
       "+test=markers",
       "+test=regport",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_slice5,g_engine[1],u_survivor +fail_low=0 +fail_high=800"
     ]
   },
   "flow": {

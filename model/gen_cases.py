@@ -163,6 +163,17 @@ def lms():
     return traffic, control_word(True, 2), tap_words(DETUNED[0]) + tap_words(DETUNED[1])
 
 
+def lms_step():
+    traffic = Traffic(8)
+    # isolated blocks, each one updating the taps before the next loads
+    # them, so that every slice's error words move the final taps
+    for _ in range(12):
+        traffic.idle(200)
+        traffic.block()
+    traffic.idle(40)
+    return traffic, control_word(True, 0), tap_words(DETUNED[0]) + tap_words(DETUNED[1])
+
+
 def markers():
     traffic = Traffic(7)
     for b in range(24):
@@ -190,6 +201,7 @@ CASES = {
     "gap_single": gap_single,
     "lms": lms,
     "markers": markers,
+    "lms_step": lms_step,
 }
 
 

@@ -125,6 +125,7 @@ module mlse_cluster_tb;
   // register side state
   bit reg_check_on = 1'b0;
   bit bist_done_allowed = 1'b0;
+  bit bist_fail_allowed = 1'b0;
   logic previous_ack = 1'b0;
   logic [31:0] previous_rdata = '0;
   realtime last_ack_rise = -1.0;
@@ -355,8 +356,11 @@ module mlse_cluster_tb;
     if (!reg_ack && reg_rdata != '0) begin
       fail($sformatf("reg_rdata %08h while reg_ack low", reg_rdata));
     end
-    if (bist_fail) begin
+    if (bist_fail && !bist_fail_allowed) begin
       fail("bist_fail high");
+    end
+    if (bist_fail && !bist_done) begin
+      fail("bist_fail high without bist_done");
     end
     if (bist_done && !bist_done_allowed) begin
       fail("bist_done high with no BIST requested");
@@ -1257,6 +1261,59 @@ module mlse_cluster_tb;
     reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after rst_reg_n");
   endtask
 
+  // One SRAM carries a stuck-at-1 cell (+sram_fault names it). The march must
+  // flag exactly that SRAM and the cluster's bist_fail.
+  task automatic run_bist_fault();
+    logic [31:0] fail_low;
+    logic [31:0] fail_high;
+    string fault;
+    realtime requested;
+    realtime limit;
+    if (!$value$plusargs("fail_low=%h", fail_low) || !$value$plusargs("fail_high=%h", fail_high)
+        || !$value$plusargs("sram_fault=%s", fault)) begin
+      fail("bist_fault needs +sram_fault, +fail_low and +fail_high");
+    end
+    watchdog_ns = 3 * BIST_CYCLES * period_ns + 80000.0;
+    power_up();
+    bist_done_allowed = 1'b1;
+    bist_fail_allowed = 1'b1;
+    $display("bist_fault: stuck cell in %s", fault);
+    reg_wr(ADDR_BIST_CONTROL, 32'h0000_0001);
+    requested = last_request_time;
+    limit = requested + BIST_CYCLES * period_ns + 8 * REG_PERIOD_NS;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk_reg);
+      if ($realtime > limit) begin
+        fail("bist_done not high in time with a faulty SRAM");
+      end
+    end
+    if (bist_fail !== 1'b1) begin
+      fail("bist_fail low with a faulty SRAM");
+    end
+    reg_expect(ADDR_STATUS, 32'h0000_000c, "STATUS after a failing BIST");
+    reg_expect(ADDR_BIST_FAIL_LO, fail_low, "BIST_FAIL_LO after a failing BIST");
+    reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after a failing BIST");
+
+    // a second run keeps the result, and bist_done falls while it runs
+    @(negedge clk_reg);
+    bist_start = 1'b1;
+    requested = $realtime;
+    wait_bist_done_low(requested, "second faulty run");
+    repeat (3) @(negedge clk_reg);
+    bist_start = 1'b0;
+    limit = requested + BIST_CYCLES * period_ns + 8 * REG_PERIOD_NS;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk_reg);
+      if ($realtime > limit) begin
+        fail("second faulty run: bist_done not high in time");
+      end
+    end
+    if (bist_fail !== 1'b1) begin
+      fail("second faulty run: bist_fail low");
+    end
+    reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after the second run");
+  endtask
+
   // test selection
   initial begin
     wait (clocks_running);
@@ -1265,10 +1322,11 @@ module mlse_cluster_tb;
     end
     case (test_name)
       "workload": run_case_test("workload", 1'b1);
-      "half_load", "idle_after", "stop_midstream", "gap_single", "lms", "markers": run_case_test(test_name, 1'b0);
+      "half_load", "idle_after", "stop_midstream", "gap_single", "lms", "lms_step", "markers": run_case_test(test_name, 1'b0);
       "regport": run_regport();
       "resets": run_resets();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
