@@ -8,46 +8,44 @@ module acs (
   output logic [3:0][1:0]        newest_prev
 );
 
-  logic [3:0][1:0]  newest;
-  logic [3:0][1:0]  point_index;
   logic [3:0][14:0] start_metric;
-  logic [3:0][3:0]  point_select;
+  logic [3:0][3:0]  newest;
 
-  // path start
-  // Before index 0 every path metric is 0 and every newest point has
-  // index 0. The registers are masked instead of loaded, so the loop does
-  // not need the previous block's last result.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      point_index[s] = init ? 2'd0 : newest[s];
-      start_metric[s] = init ? 15'd0 : path_metric[s];
-      point_select[s] = 4'b0001 << point_index[s];
-    end
-  end
-
+  // init is high in the cycle before index 0. The loop registers then take
+  // the start state (metric 0, newest point index 0) instead of the result,
+  // so the start costs no gate at the head of the loop. path_metric keeps
+  // every result, because the best state of the last step is read from it
+  // in the cycle after.
   for (genvar j = 0; j < 4; j++) begin : g_state
     logic [3:0][12:0] branch;
     logic [3:0][1:0]  branch_index;
+    logic [3:0][3:0]  branch_newest;
     logic [3:0][14:0] candidate;
     logic [5:0][14:0] difference;
     logic [5:0]       less;
     logic [3:0]       win;
+    logic [3:0]       keep;
     logic [14:0]      best_metric;
     logic [1:0]       best_index;
+    logic [14:0]      next_metric;
+    logic [3:0]       next_newest;
 
     // metric select by each predecessor's newest point
     // A point of subset s with index n has the code {n[1], s[1], n[0], s[0]}.
-    always_comb begin
-      for (int s = 0; s < 4; s++) begin
-        branch[s] = '0;
-        branch_index[s] = '0;
-        for (int n = 0; n < 4; n++) begin
-          if (point_select[s][n]) begin
-            branch[s] = branch[s] | metric[{n[1], s[1], n[0], s[0]}][j];
-            branch_index[s] = branch_index[s] | index[{n[1], s[1], n[0], s[0]}][j];
-          end
-        end
+    for (genvar s = 0; s < 4; s++) begin : g_branch
+      logic [3:0][12:0] option;
+      logic [3:0][1:0]  option_index;
+
+      for (genvar n = 0; n < 4; n++) begin : g_option
+        localparam int CODE = 8 * (n >> 1) + 4 * (s >> 1) + 2 * (n & 1) + (s & 1);
+
+        assign option[n] = metric[CODE][j] & {13{newest[s][n]}};
+        assign option_index[n] = index[CODE][j] & {2{newest[s][n]}};
       end
+
+      assign branch[s] = option[0] | option[1] | option[2] | option[3];
+      assign branch_index[s] = option_index[0] | option_index[1] | option_index[2] | option_index[3];
+      assign branch_newest[s] = 4'b0001 << branch_index[s];
     end
 
     // add
@@ -71,28 +69,31 @@ module acs (
     assign win[1] = less[0] & ~less[3] & ~less[4];
     assign win[2] = less[1] & less[3] & ~less[5];
     assign win[3] = less[2] & less[4] & less[5];
+    assign keep = win & {4{~init}};
 
     // select
-    always_comb begin
-      best_metric = '0;
-      best_index = '0;
-      for (int s = 0; s < 4; s++) begin
-        if (win[s]) begin
-          best_metric = best_metric | candidate[s];
-          best_index = best_index | branch_index[s];
-        end
-      end
-    end
+    assign best_metric = ({15{win[0]}} & candidate[0]) | ({15{win[1]}} & candidate[1]) |
+                         ({15{win[2]}} & candidate[2]) | ({15{win[3]}} & candidate[3]);
+    assign best_index = ({2{win[0]}} & branch_index[0]) | ({2{win[1]}} & branch_index[1]) |
+                        ({2{win[2]}} & branch_index[2]) | ({2{win[3]}} & branch_index[3]);
+    assign next_metric = ({15{keep[0]}} & candidate[0]) | ({15{keep[1]}} & candidate[1]) |
+                         ({15{keep[2]}} & candidate[2]) | ({15{keep[3]}} & candidate[3]);
+    assign next_newest = ({4{keep[0]}} & branch_newest[0]) | ({4{keep[1]}} & branch_newest[1]) |
+                         ({4{keep[2]}} & branch_newest[2]) | ({4{keep[3]}} & branch_newest[3]) |
+                         {3'd0, init};
 
     always_ff @(posedge clk) begin
+      start_metric[j] <= next_metric;
+      newest[j] <= next_newest;
       path_metric[j] <= best_metric;
-      newest[j] <= best_index;
       decision[j] <= {win[3] | win[2], win[3] | win[1], best_index};
     end
   end
 
-  always_ff @(posedge clk) begin
-    newest_prev <= point_index;
+  for (genvar s = 0; s < 4; s++) begin : g_prev
+    always_ff @(posedge clk) begin
+      newest_prev[s] <= {newest[s][3] | newest[s][2], newest[s][3] | newest[s][1]};
+    end
   end
 
 endmodule

@@ -8,25 +8,63 @@ module axis_distance (
 );
 
   logic signed [9:0] offset;
-  logic signed [9:0] low_distance;
-  logic signed [9:0] high_distance;
-  logic        [9:0] low_absolute;
-  logic        [9:0] high_absolute;
+  logic signed [9:0] negative;
+  logic signed [9:0] below_12;
+  logic signed [9:0] above_12;
+  logic signed [9:0] below_36;
+  logic signed [9:0] above_36;
+  logic signed [9:0] to_12;
+  logic signed [9:0] to_minus_12;
+  logic signed [9:0] to_36;
+  logic signed [9:0] to_minus_36;
+  logic        [9:0] low_distance;
+  logic        [9:0] high_distance;
 
+  // offset from the tail, and its negative for the distances below a level
+  // Taking both signs up front keeps a negation out of the path to the
+  // magnitude.
   assign offset = 10'($signed(z)) - 10'($signed(tail));
+  assign negative = 10'($signed(tail)) - 10'($signed(z));
+
+  assign below_12 = offset - 10'sd12;
+  assign above_12 = offset + 10'sd12;
+  assign below_36 = offset - 10'sd36;
+  assign above_36 = offset + 10'sd36;
+  assign to_12 = negative + 10'sd12;
+  assign to_minus_12 = negative - 10'sd12;
+  assign to_36 = negative + 10'sd36;
+  assign to_minus_36 = negative - 10'sd36;
 
   // subset bit 0: levels -36 and +12, threshold -12
-  assign low_high = (offset >= -10'sd12);
-  assign low_distance = low_high ? offset - 10'sd12 : offset + 10'sd36;
+  assign low_high = ~above_12[9];
+
+  always_comb begin
+    if (!below_12[9])
+      low_distance = below_12;
+    else if (!above_12[9])
+      low_distance = to_12;
+    else if (!above_36[9])
+      low_distance = above_36;
+    else
+      low_distance = to_minus_36;
+  end
 
   // subset bit 1: levels -12 and +36, threshold +12
-  assign high_high = (offset >= 10'sd12);
-  assign high_distance = high_high ? offset - 10'sd36 : offset + 10'sd12;
+  assign high_high = ~below_12[9];
 
-  // saturated magnitude, which is all the square needs
-  assign low_absolute = low_distance[9] ? 10'(-low_distance) : low_distance;
-  assign high_absolute = high_distance[9] ? 10'(-high_distance) : high_distance;
-  assign low_magnitude = (low_absolute > 10'd63) ? 6'd63 : low_absolute[5:0];
-  assign high_magnitude = (high_absolute > 10'd63) ? 6'd63 : high_absolute[5:0];
+  always_comb begin
+    if (!below_36[9])
+      high_distance = below_36;
+    else if (!below_12[9])
+      high_distance = to_36;
+    else if (!above_12[9])
+      high_distance = above_12;
+    else
+      high_distance = to_minus_12;
+  end
+
+  // saturation at 63
+  assign low_magnitude = low_distance[5:0] | {6{|low_distance[9:6]}};
+  assign high_magnitude = high_distance[5:0] | {6{|high_distance[9:6]}};
 
 endmodule

@@ -15,7 +15,7 @@ module clock_control (
 
   assign request = word_in_stage | in_flight | not_ready | bist_active;
 
-  // registered at the centre and again at the root, inside the three wake-up cycles; open during reset
+  // registered at the centre and again at the root within the three wake-up cycles, and open during reset
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       enable_centre <= 1'b1;

@@ -33,6 +33,7 @@ module engine_datapath (
   logic                   window_load;
   logic                   tail_load;
   logic                   acs_init;
+  logic                   acs_first;
   logic [47:0]            block_taps;
   logic [11:0]            sample_prev;
   logic [8:0]             z_i;
@@ -113,10 +114,12 @@ module engine_datapath (
       front_on <= 1'b0;
       front_count <= 4'd0;
       acs_init <= 1'b0;
+      acs_first <= 1'b0;
     end else begin
       front_on <= block_start | (front_on & (front_count != 4'd13));
       front_count <= block_start ? 4'd1 : front_count + 4'd1;
-      acs_init <= front_on & (front_count == 4'd12);
+      acs_init <= front_on & (front_count == 4'd11);
+      acs_first <= acs_init;
     end
   end
 
@@ -167,7 +170,7 @@ module engine_datapath (
   survivor_write u_survivor_write (
     .clk        (datapath_clk),
     .rst_n      (rst_n),
-    .first      (acs_init),
+    .first      (acs_first),
     .decision   (decision),
     .step_valid (step_valid),
     .step       (step),

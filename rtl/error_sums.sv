@@ -17,63 +17,76 @@ module error_sums (
   output logic [5:0][15:0] words
 );
 
-  logic [3:0][17:0]        z_delay;
-  logic [6:0][11:0]        sample_delay;
-  logic [5:0][14:0]        difference;
-  logic [5:0]              less;
-  logic [3:0]              win;
-  logic [1:0]              best;
-  logic [3:0]              best_decision;
-  logic [1:0]              from_state;
-  logic [1:0]              point_index;
-  logic [1:0]              prev_index;
-  logic                    window;
-  logic                    window_first;
-  logic                    window_last;
-  logic [3:0]              prev_point;
-  logic [1:0]              level_i_index;
-  logic [1:0]              level_q_index;
-  logic signed [6:0]       distance_i;
-  logic signed [6:0]       distance_q;
-  logic signed [6:0]       error_i;
-  logic signed [6:0]       error_q;
-  logic [3:0]              symbol_point;
-  logic                    accumulate;
-  logic                    accumulate_first;
-  logic                    accumulate_last;
-  logic signed [5:0]       now_i;
-  logic signed [5:0]       now_q;
-  logic signed [5:0]       prev_i;
-  logic signed [5:0]       prev_q;
-  logic signed [6:0]       symbol_i;
-  logic signed [6:0]       symbol_q;
-  logic [5:0][19:0]        sum;
-  logic [5:0][19:0]        base;
+  logic [3:0][17:0]  z_delay;
+  logic [7:0][11:0]  sample_delay;
+  logic [5:0][14:0]  difference;
+  logic [5:0]        less;
+  logic [3:0]        win;
+  logic [1:0]        best;
+  logic [3:0]        best_decision;
+  logic [1:0]        from_state;
+  logic [1:0]        point_index;
+  logic [1:0]        prev_index;
+  logic [3:0]        prev_point;
+  logic [3:0]        window;
+  logic [3:0]        window_first;
+  logic [3:0]        window_last;
+  logic signed [9:0] offset_i;
+  logic signed [9:0] offset_q;
+  logic [1:0]        level_i_index;
+  logic [1:0]        level_q_index;
+  logic [3:0]        offset_point;
+  logic signed [6:0] error_i;
+  logic signed [6:0] error_q;
+  logic [3:0]        error_point;
+  logic signed [5:0] now_i;
+  logic signed [5:0] now_q;
+  logic signed [5:0] prev_i;
+  logic signed [5:0] prev_q;
+  logic signed [8:0] triple_i;
+  logic signed [8:0] triple_q;
+  logic signed [8:0] symbol_ii;
+  logic signed [8:0] symbol_qq;
+  logic signed [8:0] symbol_iq;
+  logic signed [8:0] symbol_qi;
+  logic [3:0][13:0]  sample_term;
+  logic [1:0][9:0]   symbol_term;
+  logic [3:0][19:0]  sample_sum;
+  logic [1:0][16:0]  symbol_sum;
 
-  function automatic logic signed [6:0] level(input logic [1:0] code);
+  function automatic logic signed [9:0] level(input logic [1:0] code);
     case (code)
-      2'd0: level = -7'sd36;
-      2'd1: level = -7'sd12;
-      2'd2: level = 7'sd12;
-      default: level = 7'sd36;
+      2'd0: level = -10'sd36;
+      2'd1: level = -10'sd12;
+      2'd2: level = 10'sd12;
+      default: level = 10'sd36;
     endcase
   endfunction
 
-  function automatic logic signed [6:0] distance(input logic [8:0] z, input logic [8:0] tail, input logic [1:0] code);
-    logic signed [10:0] offset;
-    offset = 11'($signed(z)) - 11'($signed(tail)) - 11'(level(code));
-    if (offset > 11'sd63)
-      distance = 7'sd63;
-    else if (offset < -11'sd63)
-      distance = -7'sd63;
+  function automatic logic signed [6:0] saturate(input logic signed [9:0] value);
+    if (value > 10'sd63)
+      saturate = 7'sd63;
+    else if (value < -10'sd63)
+      saturate = -7'sd63;
     else
-      distance = offset[6:0];
+      saturate = value[6:0];
+  endfunction
+
+  // x * {-3, -1, 1, 3} for a level index of x(k-1), from x and 3x
+  function automatic logic signed [8:0] scale(input logic signed [6:0] value, input logic signed [8:0] triple,
+                                              input logic [1:0] code);
+    case (code)
+      2'd0: scale = -triple;
+      2'd1: scale = -9'(value);
+      2'd2: scale = 9'(value);
+      default: scale = triple;
+    endcase
   endfunction
 
   // filtered symbols and samples, delayed to the error
   always_ff @(posedge clk) begin
     z_delay <= {z_delay[2:0], z_q, z_i};
-    sample_delay <= {sample_delay[5:0], sample_prev};
+    sample_delay <= {sample_delay[6:0], sample_prev};
   end
 
   // state with the least new path metric
@@ -102,70 +115,84 @@ module error_sums (
     prev_index <= newest_prev[best_decision[3:2]];
   end
 
+  // window of the sums, steps 16 to 111
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window <= 1'b0;
-      accumulate <= 1'b0;
+      window <= 4'd0;
       word_load <= 1'b0;
     end else begin
-      window <= step_valid & (step >= 7'd16) & (step <= 7'd111);
-      accumulate <= window;
-      word_load <= accumulate & accumulate_last;
+      window <= {window[2:0], step_valid & (step >= 7'd16) & (step <= 7'd111)};
+      word_load <= window[3] & window_last[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    window_first <= (step == 7'd16);
-    window_last <= (step == 7'd111);
-    accumulate_first <= window_first;
-    accumulate_last <= window_last;
+    window_first <= {window_first[2:0], step == 7'd16};
+    window_last <= {window_last[2:0], step == 7'd111};
   end
 
   // error of the tentative decision
   // x(k) lies in subset best_state, and x(k-1) is the newest point of its
   // predecessor before this step.
   assign prev_point = {prev_index[1], from_state[1], prev_index[0], from_state[0]};
-  assign level_i_index = {point_index[1], best_state[1]};
-  assign level_q_index = {point_index[0], best_state[0]};
-  assign distance_i = distance(z_delay[3][8:0], tail_i[prev_point], level_i_index);
-  assign distance_q = distance(z_delay[3][17:9], tail_q[prev_point], level_q_index);
 
   always_ff @(posedge clk) begin
-    error_i <= distance_i;
-    error_q <= distance_q;
-    symbol_point <= prev_point;
-  end
-
-  // correlations
-  assign now_i = sample_delay[5][5:0];
-  assign now_q = sample_delay[5][11:6];
-  assign prev_i = sample_delay[6][5:0];
-  assign prev_q = sample_delay[6][11:6];
-  assign symbol_i = level(symbol_point[3:2]);
-  assign symbol_q = level(symbol_point[1:0]);
-
-  for (genvar w = 0; w < 6; w++) begin : g_base
-    assign base[w] = accumulate_first ? 20'd0 : sum[w];
+    offset_i <= 10'($signed(z_delay[3][8:0])) - 10'($signed(tail_i[prev_point]));
+    offset_q <= 10'($signed(z_delay[3][17:9])) - 10'($signed(tail_q[prev_point]));
+    level_i_index <= {point_index[1], best_state[1]};
+    level_q_index <= {point_index[0], best_state[0]};
+    offset_point <= prev_point;
   end
 
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      sum[0] <= base[0] + 20'(error_i * now_i) + 20'(error_q * now_q);
-      sum[1] <= base[1] + 20'(error_q * now_i) - 20'(error_i * now_q);
-      sum[2] <= base[2] + 20'(error_i * prev_i) + 20'(error_q * prev_q);
-      sum[3] <= base[3] + 20'(error_q * prev_i) - 20'(error_i * prev_q);
-      sum[4] <= base[4] + 20'(error_i * symbol_i) + 20'(error_q * symbol_q);
-      sum[5] <= base[5] + 20'(error_q * symbol_i) - 20'(error_i * symbol_q);
+    error_i <= saturate(offset_i - level(level_i_index));
+    error_q <= saturate(offset_q - level(level_q_index));
+    error_point <= offset_point;
+  end
+
+  // terms
+  // x(k-1) is 12 times a level of -3, -1, 1 or 3 on each axis, so its sums
+  // are kept in those levels and scaled by 12 when the words are taken.
+  assign now_i = sample_delay[6][5:0];
+  assign now_q = sample_delay[6][11:6];
+  assign prev_i = sample_delay[7][5:0];
+  assign prev_q = sample_delay[7][11:6];
+  assign triple_i = 9'(error_i) + (9'(error_i) <<< 1);
+  assign triple_q = 9'(error_q) + (9'(error_q) <<< 1);
+  assign symbol_ii = scale(error_i, triple_i, error_point[3:2]);
+  assign symbol_qq = scale(error_q, triple_q, error_point[1:0]);
+  assign symbol_qi = scale(error_q, triple_q, error_point[3:2]);
+  assign symbol_iq = scale(error_i, triple_i, error_point[1:0]);
+
+  always_ff @(posedge clk) begin
+    sample_term[0] <= 14'(error_i * now_i) + 14'(error_q * now_q);
+    sample_term[1] <= 14'(error_q * now_i) - 14'(error_i * now_q);
+    sample_term[2] <= 14'(error_i * prev_i) + 14'(error_q * prev_q);
+    sample_term[3] <= 14'(error_q * prev_i) - 14'(error_i * prev_q);
+    symbol_term[0] <= 10'(symbol_ii) + 10'(symbol_qq);
+    symbol_term[1] <= 10'(symbol_qi) - 10'(symbol_iq);
+  end
+
+  // sums
+  always_ff @(posedge clk) begin
+    if (window[3]) begin
+      for (int w = 0; w < 4; w++)
+        sample_sum[w] <= (window_first[3] ? 20'd0 : sample_sum[w]) + 20'($signed(sample_term[w]));
+      for (int w = 0; w < 2; w++)
+        symbol_sum[w] <= (window_first[3] ? 17'd0 : symbol_sum[w]) + 17'($signed(symbol_term[w]));
     end
   end
 
   // words held for the top until the next block's sums are done
   always_ff @(posedge word_clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       words <= '0;
-    else
-      for (int w = 0; w < 6; w++)
-        words[w] <= sum[w][19:4];
+    end else begin
+      for (int w = 0; w < 4; w++)
+        words[w] <= sample_sum[w][19:4];
+      for (int w = 0; w < 2; w++)
+        words[4 + w] <= 16'((20'($signed(symbol_sum[w])) * 20'sd12) >>> 4);
+    end
   end
 
 endmodule

@@ -435,7 +435,7 @@ module mlse_cluster (
     .fail_flags    (bist_fail_flags)
   );
 
-  // slices; each core chain input feeds one chain of slice k and one of slice k + 4
+  // slices, each core chain input feeding one chain of slice k and one of slice k + 4
   mlse_slice u_slice0 (
     .clk_core    (clk_strip),
     .rst_core_n  (slice_reset_n[0]),

@@ -20,7 +20,7 @@ module output_stage (
   logic        err_next;
   logic [3:0]  word_index;
 
-  // arms are never valid together; the pins read zero between blocks
+  // the arms are never valid together, and the pins read zero between blocks
   always_comb begin
     if (west_dec_valid)
       dec_next = west_dec_data;

@@ -96,7 +96,7 @@ module register_file (
     end
   end
 
-  // counters; a clearing write wins over an error in the same cycle
+  // marker and block counters
   logic [15:0] early_count;
   logic [15:0] late_count;
   logic [31:0] block_count;
@@ -104,6 +104,7 @@ module register_file (
 
   assign clear_errors = write & (access_address == ADDRESS_MARKER_ERRORS);
 
+  // a clearing write wins over an error in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_count <= 16'd0;
@@ -130,7 +131,12 @@ module register_file (
   assign bist_request = write & (access_address == ADDRESS_BIST_CONTROL) & access_wdata[0];
 
   // tap writes go to the accumulators
-  assign tap_address = (access_address == ADDRESS_TAP_X_C0) | (access_address == ADDRESS_TAP_X_C1) | (access_address == ADDRESS_TAP_X_H1) | (access_address == ADDRESS_TAP_Y_C0) | (access_address == ADDRESS_TAP_Y_C1) | (access_address == ADDRESS_TAP_Y_H1);
+  assign tap_address = (access_address == ADDRESS_TAP_X_C0)
+                     | (access_address == ADDRESS_TAP_X_C1)
+                     | (access_address == ADDRESS_TAP_X_H1)
+                     | (access_address == ADDRESS_TAP_Y_C0)
+                     | (access_address == ADDRESS_TAP_Y_C1)
+                     | (access_address == ADDRESS_TAP_Y_H1);
   assign tap_write = write & tap_address;
   assign tap_polarization = access_address[4];
   assign tap_number = access_address[3:2];

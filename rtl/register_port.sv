@@ -49,7 +49,7 @@ module register_port (
       request <= 1'b0;
   end
 
-  // held for the core while the request crosses; not reset so that a port reset never changes it under the core
+  // held while the request crosses, and not reset so that a port reset never changes it under the core
   always_ff @(posedge clk) begin
     if (issue) begin
       request_write <= reg_write;

@@ -26,7 +26,7 @@ module reset_control (
     .rst_n       (reg_rst_n)
   );
 
-  // first two registers of the slice reset pipeline; the broadcast stages add one each
+  // slice reset pipeline, two registers here and one in each broadcast stage
   logic slice_first_n;
 
   always_ff @(posedge clk_core) begin

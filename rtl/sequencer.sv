@@ -259,7 +259,9 @@ module sequencer (
     assign seq_cancel[k] = out_cancel & (out_slice == k);
     assign seq_close[k] = (out_close_current & (current_slice == k)) | (out_close_previous & (previous_slice == k));
     assign seq_slot[k] = out_slot & (out_slot_slice == k);
-    assign seq_need[k] = (out_need_next & (out_slice == k)) | (out_need_current & (current_slice == k)) | (out_need_previous & (previous_slice == k));
+    assign seq_need[k] = (out_need_next & (out_slice == k))
+                       | (out_need_current & (current_slice == k))
+                       | (out_need_previous & (previous_slice == k));
   end
 
 endmodule

@@ -17,7 +17,7 @@ module traceback (
   logic       tracing;
   logic [4:0] trace_word;
   logic [1:0] state;
-  logic [4:0][1:0] chain;
+  logic [1:0] chain [5];
 
   // word reads, from word 31 down to word 4
   // Steps 0 to 15 are leading overlap and give no delivered decision, so
@@ -26,19 +26,21 @@ module traceback (
     if (!rst_n) begin
       ren <= 1'b0;
       tracing <= 1'b0;
+      half <= 1'b0;
+      word <= 5'd0;
     end else begin
       ren <= start | (ren & (word != 5'd4));
       tracing <= ren;
+      if (start) begin
+        half <= block_half;
+        word <= 5'd31;
+      end else begin
+        word <= word - 5'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      half <= block_half;
-      word <= 5'd31;
-    end else begin
-      word <= word - 5'd1;
-    end
     trace_word <= word;
   end
 

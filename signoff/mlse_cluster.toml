@@ -25,9 +25,20 @@ name = "shift"
 sdc = ["constraints/mlse_cluster.shift.sdc"]
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in its own domain"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "bist_start"]
-reason = "register port and BIST request arrive on clk_reg and cross to clk_core through the request synchronizer"
+from = ["u_register_port.request", "u_register_file.served", "u_register_port.bist_pulse", "u_bist_control.done", "u_bist_control.fail"]
+reason = "handshake levels of the register port and the BIST request and result, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_wdata", "u_register_file.served_rdata"]
+reason = "held by the four-phase handshake while the request or acknowledge level crosses"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

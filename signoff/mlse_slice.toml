@@ -1,5 +1,6 @@
 include = "signoff/mlse_slice.limits.toml"
 design = "designs/mlse_slice.json"
+patience = 4
 
 [files]
 synth = "build/mlse_slice/synth.v"
@@ -23,3 +24,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the ports exist in the RTL tied low"
+
+# port budgets of the partition: every port meets a top flop in a stripe,
+# so each side of the boundary takes about a third of the cycle
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

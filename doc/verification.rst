@@ -1,0 +1,131 @@
+Verification
+============
+
+The cluster is verified by one self-checking testbench, ``mlse_cluster_tb``,
+against a bit-exact reference model. The slice is tested where it stands,
+as the eight instances of the cluster.
+
+Reference model
+---------------
+
+The model (model/mlse.py) follows the specification cycle by cycle at the
+level of the pins: the sequencer rules, windows, post-filter, branch metrics,
+modular ACS, traceback, error sums, LMS with its tap timing, and the cycle of
+every decision word. ``make vectors`` runs model/gen_cases.py, which writes
+each case into tests/cases as three files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents
+   * - stim.hex
+     - One line per core cycle: {2'b00, valid, marker, data[143:0]}.
+   * - expect.hex
+     - One line per decision word: {cycle[31:0], dec_data[47:0]}, the cycle
+       in which ``dec_valid`` is high with that word.
+   * - config.hex
+     - Stimulus and word counts, CONTROL and the six taps written before
+       cycle 0, the taps, MARKER_ERRORS and BLOCKS expected after the drain,
+       and the drain length.
+
+``make model-check`` runs model/selfcheck.py: the modular comparison against
+a plain minimum over random metrics within the spread bound, the bounds of the
+error-sum words, one step worked by hand, noise-free decoding with nominal
+taps, and the sequencer's marker rules. Each of these was seen to fail on a
+deliberately wrong input.
+
+Workload
+~~~~~~~~
+
+The lowest specified OSNR is taken as 23.7 dB in 0.1 nm, which is an SNR of
+13.5 dB at the cluster input for 129.6 GBd. The line model passes random
+16QAM through (1 + h D)/(1 - a D) with noise coloured by the same pole, so
+the post-filter (1 - a D) leaves x + h x(k-1) and white noise. The symbols
+are rounded to 6 bits with clipping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarization
+     - a
+     - h
+     - Nominal c0, c1, h1 (LSB of 1/64)
+   * - X
+     - -0.50 + 0.10j
+     - 0.42 - 0.06j
+     - 62, 31 - 6j, 26 - 3j
+   * - Y
+     - -0.45 - 0.12j
+     - 0.40 + 0.10j
+     - 62, 28 + 7j, 25 + 6j
+
+Over 480,000 symbols per polarization (``python3 -m model.channel --blocks
+5000``) the model's symbol error rate is 1.9e-2 (X) and 2.3e-2 (Y), against
+8.9e-2 and 6.5e-2 for a plain slicer.
+
+Testbench
+---------
+
+The testbench drives the stimulus on the falling edge of ``clk_core`` and
+compares every ``dec_data`` word and its cycle with expect.hex. In every
+other cycle ``dec_valid`` must be low and ``dec_data`` zero. The register host
+follows the four-phase handshake and a monitor checks the handshake rules,
+``reg_rdata`` and the BIST outputs on every ``clk_reg`` edge. A watchdog ends
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Full-rate traffic of 64 blocks with every engine and SRAM active.
+       Prints ``FIGURE symbols_per_cycle`` over whole 128-cycle periods in
+       steady state and ``FIGURE latency_cycles``, both measured at the pins.
+   * - ``half_load``
+     - The 400G mode, valid on alternate blocks (R1, R11).
+   * - ``idle_after``
+     - Traffic, then 640 idle cycles (R3, R10).
+   * - ``stop_midstream``
+     - Traffic that stops after word 7 of a block (R3).
+   * - ``gap_single``
+     - A single block after a gap, and a block of full-scale symbols between
+       invalid words with random contents (R1).
+   * - ``lms``
+     - LMS from detuned taps at gain 2, with block pairs either side of the
+       tap-timing limit.
+   * - ``lms_step``
+     - Isolated blocks at gain 0 from detuned taps, so that every block's
+       error words move the taps of the next.
+   * - ``markers``
+     - Early, late and missing markers in mid-traffic.
+   * - ``regport``
+     - Reset values and access rules of every register, unlisted addresses,
+       and accesses held over a core reset.
+   * - ``resets``
+     - Each reset alone in mid-traffic, an access in the first cycle after
+       each reset, each reset at its minimum length, both together, a random
+       start, and a core reset swept over every cycle of one register
+       transfer (R4, R12).
+   * - ``bist``
+     - BIST from idle by register and by pin, markers during BIST dropped,
+       traffic resumed after it (R4, R13).
+   * - ``bist_fault``
+     - One SRAM with a stuck-at-1 cell (``+sram_fault``): the march fails
+       and flags exactly that SRAM.
+
+The SRAM model takes ``+sram_fault=PART,...`` and gives the instance whose
+path contains every part a stuck-at-1 cell at word 37, bit 41. No other run
+uses it.
+
+Not covered by the testbench
+----------------------------
+
+The testbench cannot see the clock gates. Whether the strip gate closes after
+traffic is judged by the idle power of the final netlist. A tap write in the
+same cycle as an LMS update, a write to MARKER_ERRORS in the cycle of a marker
+error, and a BIST request while blocks are in flight are specified in the
+interface description and not yet tested.
