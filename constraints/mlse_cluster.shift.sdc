@@ -1,0 +1,55 @@
+# units: ps and fF, from the kit's liberty
+
+# both clocks at the 100 MHz shift rate, still asynchronous to each other
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 33 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 250 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift holds scan enable and test mode high
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# neighbours' drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside [at_mean_arrival clk_reg]
+
+# every port against the shift clock of its domain; with test_mode high the
+# resets pass straight to the registers, so they are timed like data
+set core_inputs [get_ports {sym_* rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set core_outputs [get_ports {dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* bist_start rst_reg_n scan_in[16]}]
+set_input_delay {*}$reg_outside -max 4000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set reg_outputs [get_ports {reg_ack reg_rdata* bist_done bist_fail scan_out[16]}]
+set_output_delay {*}$reg_outside -max 4000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# register port crossings, bounded as in functional mode; chains never
+# cross between the clocks, so only the synchronized paths lose hold
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set core_first_stages [get_pins {u_register_file.u_request_sync.stage?0?*/D u_bist_control.u_start_sync.stage?0?*/D}]
+set reg_first_stages [get_pins {u_register_port.u_served_sync.stage?0?*/D u_register_port.u_bist_sync.stage?0?*/D u_register_port.u_bist_sync.stage?1?*/D}]
+set_false_path -hold -from [get_clocks clk_reg] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $reg_first_stages

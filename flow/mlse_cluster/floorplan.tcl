@@ -1,0 +1,123 @@
+# outline from the slice's own size: west block, eight slices with channels
+# between them, the north stripe above and the south stripe below
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster mlse_slice]
+set slice_width [expr {[$slice_master getWidth] / double($micron)}]
+set slice_height [expr {[$slice_master getHeight] / double($micron)}]
+set die_width [expr {$west_block + $slice_count * $slice_width + ($slice_count - 1) * $channel_width + $core_margin + 0.1}]
+set die_height [expr {$south_stripe + $slice_height + $north_stripe}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: cluster %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# slices from west (u_slice0) to east (u_slice7), pins up to the north
+# stripe; the origin sits on the M6 track grid, because the slice's pins on
+# M6 must land on the top's tracks, and on the placement sites
+set slice_y [expr {round($south_stripe / 0.064) * 0.064}]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mlse_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != $slice_count} { error "floorplan: [llength $slices] slices found, $slice_count expected" }
+foreach name $slices {
+  regexp {u_slice(\d+)} $name -> index
+  set x [expr {round(($west_block + $index * ($slice_width + $channel_width)) / 0.054) * 0.054}]
+  place_macro -macro_name $name -location [list $x $slice_y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "floorplan: $name at $x $slice_y R0"
+}
+
+# well taps, rows cut beside each slice
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# pins: the symbol bus at the centre of the north edge, decisions at the
+# centre of the south edge, clocks, resets, register port and test on the west
+source flow/lib/pins.tcl
+set middle [expr {$die_width / 2.0}]
+pin_row [concat sym_valid sym_marker [bus_bits sym_data 0 143]] $edge_layer north [expr {$middle - 40.0}] [expr {$middle + 40.0}]
+pin_row [concat dec_valid [bus_bits dec_data 0 47]] $edge_layer south [expr {$middle - 15.0}] [expr {$middle + 15.0}]
+pin_row clk_core $side_layer west [expr {$die_height / 2.0}] [expr {$die_height / 2.0}]
+pin_row [ports_matching {clk_reg rst_core_n rst_reg_n test_mode scan_en}] $side_layer west [expr {$die_height / 2.0 + 2.0}] [expr {$die_height / 2.0 + 6.0}]
+pin_row [ports_matching {reg_* bist_*}] $side_layer west [expr {$die_height / 2.0 + 8.0}] [expr {$die_height - 4.0}]
+pin_row [ports_matching {scan_in* scan_out*}] $side_layer west 4.0 [expr {$die_height / 2.0 - 2.0}]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# grid: rails and M5/M6 straps for the top's own cells, M7 straps over the
+# whole strip, and an M8/M9 mesh at a fifth of the bump pitch under the bumps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch [expr {$bump_pitch / 5.0}] -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch [expr {$bump_pitch / 5.0}] -offset 3.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# the kit's default via arrays break the cut spacing above M6
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# each slice's M6 supply pins meet the M7 straps above them
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells mlse_slice \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# sign-off feeds each supply at the bumps, 50 um apart with VDD and VSS
+# alternating, at points on every M9 strap of the bump's net under its pad
+proc strap_boxes {net_name layer_name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set handle [open $out_dir/reports/power_sources.toml w]
+foreach net {VDD VSS} {
+  set boxes [strap_boxes $net M9]
+  set points {}
+  for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+    for {set row 0} {($row + 0.5) * $bump_pitch < $die_height + $bump_pitch / 2.0} {incr row} {
+      if {(($column + $row) % 2 == 0) != ($net eq "VDD")} continue
+      set bump_x [expr {($column + 0.5) * $bump_pitch}]
+      set bump_y [expr {min(($row + 0.5) * $bump_pitch, $die_height - $bump_pad / 2.0)}]
+      foreach box $boxes {
+        lassign [lmap value $box { expr {$value / double($micron)} }] x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2.0}]
+        if {abs($x - $bump_x) > $bump_pad / 2.0} continue
+        foreach offset {-6 0 6} {
+          set y [expr {$bump_y + $offset}]
+          if {$y > $y1 && $y < $y2} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          }
+        }
+      }
+    }
+  }
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+  puts "floorplan: [llength $points] sign-off feed points on $net"
+}
+close $handle

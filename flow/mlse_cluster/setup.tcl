@@ -1,0 +1,37 @@
+set design mlse_cluster
+set threads 4
+
+# synthesis
+set rtl_exclude {}
+set blackbox_modules {mlse_slice}
+set synth_vts {LVT RVT SLVT}
+set abc_delay_target 1000
+
+# floorplan
+set slice_count 8
+set north_stripe 15.0
+set south_stripe 12.0
+set channel_width 10.0
+set west_block 30.0
+set core_margin 1.08
+set slice_halo 1.0
+set edge_layer M7
+set side_layer M6
+set top_routing_layer M7
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.62
+set setup_margin 0
+set scan_chains {clk_core 16 0 clk_reg 1 16}
+
+# floorplan targets held by the floorplan check
+set utilization_band {0.0 60.0}
+set channel_limit 12.0
+set aspect_minimum 8.0
+set pin_sides {
+  north {sym_*}
+  south {dec_*}
+  west {clk_* rst_* reg_* bist_* scan_* test_mode}
+}

@@ -1,0 +1,29 @@
+set design mlse_slice
+set threads 4
+
+# synthesis
+set rtl_exclude {}
+set blackbox_modules {}
+set synth_vts {LVT RVT SLVT}
+set abc_delay_target 1000
+
+# floorplan
+set die_width 215.0
+set die_height 92.0
+set core_margin 1.08
+set sram_halo 2.0
+set top_routing_layer M6
+set pin_layer M6
+
+# placement
+set place_density 0.65
+set setup_margin 0
+set scan_chains {clk_core 4 0}
+
+# floorplan targets held by the floorplan check
+set utilization_band {48.0 60.0}
+set pin_sides {
+  north {clk_core sym_* seq_* coef_data*}
+  south {dec_* err_*}
+  west {rst_core_n bist_* scan_* test_mode}
+}
