@@ -62,6 +62,7 @@ report_checks -unconstrained -path_delay max -group_path_count 5 > $out_dir/repo
 
 report_stage ci_global
 report_paths ci_global
+write_db $out_dir/3_1_global.odb
 
 if {[llength $failures]} {
   foreach failure $failures {
