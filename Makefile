@@ -1,6 +1,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+BUILD_ROOT ?= build
 
 .PHONY: all vectors model-check test ci ci-function-mlse_slice ci-function-mlse_cluster ci-flow \
   early-mlse_slice early-mlse_cluster ci-check-floorplan signoff
@@ -33,13 +34,13 @@ ci-function-mlse_cluster:
 ci-flow: ci-place early-mlse_slice early-mlse_cluster ci-check-floorplan
 
 early-mlse_slice: ci-place
-	$(SIGNOFF) run signoff/mlse_slice.toml --early build/mlse_slice/3_1_global.odb --out build/signoff/mlse_slice.early
+	$(SIGNOFF) run signoff/mlse_slice.toml --early $(BUILD_ROOT)/mlse_slice/3_1_global.odb --out build/signoff/mlse_slice.early
 
-early-mlse_cluster: build/mlse_cluster/synth.v
-	$(SIGNOFF) run signoff/mlse_cluster.toml --early build/mlse_cluster/synth.v --out build/signoff/mlse_cluster.early
+early-mlse_cluster: $(BUILD_ROOT)/mlse_cluster/synth.v
+	$(SIGNOFF) run signoff/mlse_cluster.toml --early $(BUILD_ROOT)/mlse_cluster/synth.v --out build/signoff/mlse_cluster.early
 
 ci-check-floorplan: ci-place
-	LEVEL=mlse_slice OUT_DIR=build/mlse_slice ODB=build/mlse_slice/3_1_global.odb \
+	LEVEL=mlse_slice OUT_DIR=$(BUILD_ROOT)/mlse_slice ODB=$(BUILD_ROOT)/mlse_slice/3_1_global.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # every level from a clean checkout to its databases, then sign-off

@@ -104,7 +104,9 @@ every run.
      - Early, late and missing markers in mid-traffic.
    * - ``regport``
      - Reset values and access rules of every register, unlisted addresses,
-       and accesses held over a core reset.
+       accesses held over a core reset, and two requests that meet. A write
+       to MARKER_ERRORS is swept over an early marker, and a TAP_X_H1 write
+       over the LMS update of the ``tap_race`` block.
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first cycle after
        each reset, each reset at its minimum length, both together, a random
@@ -112,7 +114,8 @@ every run.
        transfer (R4, R12).
    * - ``bist``
      - BIST from idle by register and by pin, markers during BIST dropped,
-       traffic resumed after it (R4, R13).
+       traffic resumed after it, and a request while blocks are in flight
+       (R4, R13).
    * - ``bist_fault``
      - One SRAM with a stuck-at-1 cell (``+sram_fault``): the march fails
        and flags exactly that SRAM.
@@ -125,7 +128,16 @@ Not covered by the testbench
 ----------------------------
 
 The testbench cannot see the clock gates. Whether the strip gate closes after
-traffic is judged by the idle power of the final netlist. A tap write in the
-same cycle as an LMS update, a write to MARKER_ERRORS in the cycle of a marker
-error, and a BIST request while blocks are in flight are specified in the
-interface description and not yet tested.
+traffic is judged by the idle power of the final netlist.
+
+The core cycle in which the port performs an access is not visible at the
+pins either, so the sweeps of the requests that meet are judged by their
+outcomes alone. Each sweep moves the request in steps of one core cycle from
+30 cycles before the event to 10 after it, on a ``clk_reg`` edge at the same
+phase of the core clock in every trial, so that one trial performs the access
+in the cycle of the event. Both outcomes that the interface description allows
+must be seen, and every other value fails. The tap sweep accepts the final tap
+with its real part raised by 5 (write before the update) or exactly the
+written value, while TAP_X_C1 must take the update in every trial. The
+MARKER_ERRORS sweep follows an earlier early marker, so a write that is lost
+or performed too early reads 2 and fails.

@@ -8,7 +8,7 @@ if not __package__:
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.channel import CHANNELS, Line, nominal_taps
-from model.mlse import BLOCK_WORDS, DECISION_DELAY, LMS_UPDATE, pack_word, simulate, tap_register
+from model.mlse import BLOCK_WORDS, DECISION_DELAY, LMS_UPDATE, Lms, pack_word, simulate, tap_register
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MIN_DRAIN = 300
@@ -193,6 +193,27 @@ def markers():
     return traffic, control_word(True, 4), NOMINAL_REGISTERS
 
 
+def tap_race():
+    traffic = Traffic(9)
+    traffic.block()
+    traffic.idle(40)
+    return traffic, control_word(True, 0), tap_words(DETUNED[0]) + tap_words(DETUNED[1])
+
+
+def check_tap_race(result, registers):
+    # the testbench sweeps a TAP_X_H1 write of the initial tap + 5 across the
+    # update, and one just ahead of it must read back as the final tap + 5
+    written = (registers[2] & 0xFF00) | ((registers[2] + 5) & 0xFF)
+    final = result.registers
+    block = result.history[0]
+    lms = Lms(registers)
+    lms.write(2, written)
+    lms.update(block.results[0].words + block.results[1].words, 0)
+    assert lms.registers()[2] == (final[2] & 0xFF00) | ((final[2] + 5) & 0xFF)
+    assert final[2] not in (registers[2], written)
+    assert final[1] != registers[1]
+
+
 CASES = {
     "workload": workload,
     "half_load": half_load,
@@ -202,6 +223,11 @@ CASES = {
     "lms": lms,
     "markers": markers,
     "lms_step": lms_step,
+    "tap_race": tap_race,
+}
+
+CHECKS = {
+    "tap_race": check_tap_race,
 }
 
 
@@ -211,6 +237,8 @@ def main():
     for name in names:
         traffic, control, registers = CASES[name]()
         result = write_case(name, traffic, control, registers)
+        if name in CHECKS:
+            CHECKS[name](result, registers)
         errors, count = symbol_errors(traffic, result)
         print(f"{name:15s} {len(traffic.stimulus):5d} cycles {result.blocks:3d} blocks "
               f"{len(result.outputs):5d} words  SER {errors / count:.4f}  "

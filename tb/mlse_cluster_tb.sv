@@ -29,6 +29,7 @@ module mlse_cluster_tb;
   localparam int CORE_READY_CYCLES = 16;
   localparam int REG_READY_CYCLES = 3;
   localparam int LATENCY = 198;
+  localparam int LMS_UPDATE = 210;
   localparam int BIST_CYCLES = 1000;
 
   // the case used by the runs that replay traffic around resets and BIST
@@ -105,6 +106,7 @@ module mlse_cluster_tb;
 
   // core side state
   int cycle = 0;
+  realtime tick_time = 0.0;
   event core_tick;
   check_mode_t check_mode = CHECK_OFF;
   drive_mode_t drive_mode = DRIVE_IDLE;
@@ -115,6 +117,7 @@ module mlse_cluster_tb;
   int word_cycles [$];
   int case_words = 0;
   int worst_latency = -1;
+  realtime last_word_time = -1.0;
   int list_base = 0;
   bit list_valid [$];
   bit list_marker [$];
@@ -183,6 +186,7 @@ module mlse_cluster_tb;
     check_outputs();
     drive_inputs();
     cycle = cycle + 1;
+    tick_time = $realtime;
     -> core_tick;
   end
 
@@ -249,6 +253,7 @@ module mlse_cluster_tb;
     end
     if (dec_valid && check_mode == CHECK_CASE) begin
       word_cycles.push_back(rel);
+      last_word_time = $realtime;
       if (measure_latency && case_words % 16 == 0) begin
         if (marker_cycles.size() == 0) begin
           fail($sformatf("%s: decision block with no marker before it", where));
@@ -323,6 +328,37 @@ module mlse_cluster_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(core_tick);
+  endtask
+
+  // The request is placed on a falling clk_reg edge early in a core cycle, so
+  // that both clk_reg edges stay clear of the rising clk_core edge. Every trial
+  // of a sweep then sees the same port latency, and each step of the offset
+  // moves the access by exactly one core cycle.
+  task automatic plan_request(int lead, output realtime request_time, output int request_cycle);
+    real core_period;
+    real phase;
+    int ahead;
+    core_period = core_low_ns + core_high_ns;
+    @(negedge clk_reg);
+    request_time = $realtime;
+    @(core_tick);
+    forever begin
+      request_time += REG_PERIOD_NS;
+      ahead = int'($floor((request_time - tick_time) / core_period));
+      phase = request_time - tick_time - ahead * core_period;
+      if (ahead >= lead && phase >= 0.1 * core_period && phase < 0.3 * core_period) begin
+        break;
+      end
+    end
+    request_cycle = cycle + ahead;
+  endtask
+
+  task automatic check_plan(realtime request_time, int base, int planned_base, string what);
+    if (base != planned_base || last_request_time < request_time - 0.001
+        || last_request_time > request_time + 0.001) begin
+      fail($sformatf("%s: request at %0.3f ns with base %0d, planned at %0.3f ns with base %0d", what,
+                     last_request_time, base, request_time, planned_base));
+    end
   endtask
 
   // register port monitor, 1 ns after each rising edge of clk_reg
@@ -619,6 +655,20 @@ module mlse_cluster_tb;
     end
   endtask
 
+  function automatic int marker_line(bit last);
+    int line;
+    line = -1;
+    for (int i = 0; i < stim_count; i++) begin
+      if (stim_mem[i][145] && stim_mem[i][144] && (last || line < 0)) begin
+        line = i;
+      end
+    end
+    if (line < 0) begin
+      fail($sformatf("case %s: no marker", case_name));
+    end
+    return line;
+  endfunction
+
   // longest run of valid lines, for a STATUS read while a window is open
   function automatic int status_probe_line();
     int run_start;
@@ -785,7 +835,7 @@ module mlse_cluster_tb;
     bit valid [$];
     bit marker [$];
     int starts [$];
-    watchdog_ns = 60000.0;
+    watchdog_ns = 200000.0;
     power_up();
 
     $display("regport: reset values");
@@ -863,6 +913,9 @@ module mlse_cluster_tb;
     reg_expect(ADDR_BLOCKS, 32'h2, "BLOCKS after MARKER_ERRORS write");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the traffic");
 
+    marker_errors_race();
+    tap_write_race();
+
     $display("regport: accesses while the core is in reset");
     reg_wr(TAP_ADDR[2], 32'h0000_1357);
     fork
@@ -897,6 +950,116 @@ module mlse_cluster_tb;
       end
     join
     check_reset_values("after the second core reset");
+  endtask
+
+  // A clearing write is swept over the cycle of the second of two early
+  // markers, so a write that is lost or performed too early reads 2.
+  task automatic marker_errors_race();
+    bit valid [$];
+    bit marker [$];
+    int starts [$];
+    int error_line;
+    int cleared [$];
+    int counted [$];
+    logic [31:0] value;
+    $display("regport: MARKER_ERRORS write swept over a marker error");
+    error_line = 16 * 4 + 5;
+    full_rate_blocks(6, valid, marker);
+    marker[3] = 1'b1;
+    marker[error_line] = 1'b1;
+    starts = '{0, 16, 32, 48, 64, 80};
+    for (int offset = -30; offset <= 10; offset++) begin
+      realtime request_time;
+      int request_cycle;
+      int base;
+      plan_request(error_line + offset + 4, request_time, request_cycle);
+      base = request_cycle - 1 - error_line - offset;
+      wait_cycle(base - 2);
+      fork
+        play_list(valid, marker, starts);
+        begin
+          wait_until(request_time - REG_PERIOD_NS / 2.0);
+          reg_wr(ADDR_MARKER_ERRORS, 32'hFFFF_FFFF);
+          check_plan(request_time, list_base, base, "MARKER_ERRORS sweep");
+        end
+      join
+      reg_rd(ADDR_MARKER_ERRORS, value);
+      if (value === 32'h0) begin
+        cleared.push_back(offset);
+      end else if (value === 32'h1) begin
+        counted.push_back(offset);
+      end else begin
+        fail($sformatf("MARKER_ERRORS write at offset %0d from an early marker: read %08h, expected 1 or 0", offset,
+                       value));
+      end
+    end
+    report_race("MARKER_ERRORS", "write before the error", counted, "write in its cycle or after", cleared);
+  endtask
+
+  // Each trial replays one block from the same taps, and a TAP_X_H1 write is
+  // swept in steps of one core cycle over the cycle of its LMS update.
+  task automatic tap_write_race();
+    logic [31:0] written;
+    logic [31:0] written_first;
+    logic [31:0] value;
+    logic [31:0] other;
+    int update_line;
+    int first [$];
+    int winning [$];
+    $display("regport: TAP_X_H1 write swept over an LMS update");
+    load_case("tap_race");
+    update_line = marker_line(1'b0) + LMS_UPDATE;
+    written = {config_mem[5][31:8], config_mem[5][7:0] + 8'd5};
+    written_first = {config_mem[11][31:8], config_mem[11][7:0] + 8'd5};
+    reg_wr(ADDR_CONTROL, config_mem[2]);
+    for (int offset = -30; offset <= 10; offset++) begin
+      realtime request_time;
+      int request_cycle;
+      int base;
+      for (int i = 0; i < 6; i++) begin
+        reg_wr(TAP_ADDR[i], config_mem[3 + i]);
+      end
+      plan_request(update_line + offset + 4, request_time, request_cycle);
+      base = request_cycle - 1 - update_line - offset;
+      wait_cycle(base - 2);
+      fork
+        play_case(1'b0);
+        begin
+          wait_until(request_time - REG_PERIOD_NS / 2.0);
+          reg_wr(TAP_ADDR[2], written);
+          check_plan(request_time, case_base, base, "tap sweep");
+        end
+      join
+      reg_rd(TAP_ADDR[2], value);
+      reg_rd(TAP_ADDR[1], other);
+      if (other !== config_mem[10]) begin
+        fail($sformatf("tap write at offset %0d from the update: TAP_X_C1 %08h, expected %08h", offset, other,
+                       config_mem[10]));
+      end
+      if (value === written) begin
+        winning.push_back(offset);
+      end else if (value === written_first) begin
+        first.push_back(offset);
+      end else begin
+        fail($sformatf("tap write at offset %0d from the update: TAP_X_H1 %08h, expected %08h or %08h", offset,
+                       value, written_first, written));
+      end
+    end
+    report_race("TAP_X_H1", "write before the update", first, "write in its cycle or after", winning);
+  endtask
+
+  task automatic report_race(string what, string early_name, int early [$], string late_name, int late [$]);
+    if (early.size() == 0 || late.size() == 0) begin
+      fail($sformatf("%s sweep: %0d trials gave %s and %0d %s, so the sweep does not span the event", what,
+                     early.size(), early_name, late.size(), late_name));
+      return;
+    end
+    $display("regport: %s sweep, %s at offsets %0d to %0d (%0d trials), %s at %0d to %0d (%0d trials)", what,
+             early_name, early[0], early[early.size() - 1], early.size(), late_name, late[0], late[late.size() - 1],
+             late.size());
+    if (early[early.size() - 1] > late[0]) begin
+      $display("regport: %s sweep, the two outcomes interleave", what);
+    end
   endtask
 
   // resets
@@ -1136,13 +1299,13 @@ module mlse_cluster_tb;
   endtask
 
   // bist
-  task automatic wait_bist_done(realtime requested, string what);
+  task automatic wait_bist_done(realtime start, string what);
     realtime limit;
-    limit = requested + BIST_CYCLES * period_ns + 8 * REG_PERIOD_NS;
+    limit = start + BIST_CYCLES * period_ns + 8 * REG_PERIOD_NS;
     while (bist_done !== 1'b1) begin
       @(negedge clk_reg);
       if ($realtime > limit) begin
-        fail($sformatf("%s: bist_done not high %0.1f ns after the request", what, limit - requested));
+        fail($sformatf("%s: bist_done not high %0.1f ns after the request or the last block", what, limit - start));
       end
     end
     if (bist_fail !== 1'b0) begin
@@ -1206,6 +1369,41 @@ module mlse_cluster_tb;
     if (bist_done !== 1'b1) begin
       fail("bist_done fell with no new request");
     end
+
+    // the request follows the last marker and its block's last word, and is
+    // acknowledged while decisions are still to leave
+    $display("bist: BIST_CONTROL while blocks are in flight");
+    setup_case();
+    fork
+      play_case(1'b0);
+      begin
+        int request_line;
+        request_line = marker_line(1'b1) + 16;
+        wait_cycle(cycle + 2 + request_line);
+        reg_wr(ADDR_BIST_CONTROL, 32'h0000_0001);
+        requested = last_request_time;
+        if (expect_index >= expect_count) begin
+          fail("BIST_CONTROL write acknowledged after the last decision word");
+        end
+        $display("bist: requested after case cycle %0d, handshake done in cycle %0d, last decision word in cycle %0d",
+                 request_line, cycle - case_base, expect_mem[expect_count - 1][79:48]);
+        wait_bist_done_low(requested, "request with blocks in flight");
+        reg_rd(ADDR_STATUS, status);
+        if (status[3:1] !== 3'b001) begin
+          fail($sformatf("STATUS %08h with blocks in flight: expected bist_busy alone", status));
+        end
+        while (expect_index < expect_count) begin
+          @(core_tick);
+        end
+        if (bist_done !== 1'b0) begin
+          fail("bist_done high before the blocks in flight had left");
+        end
+      end
+    join
+    wait_bist_done(last_word_time, "request with blocks in flight");
+    readback_case(blocks, 0);
+    blocks = blocks + config_mem[16];
+    check_bist_result(blocks, "BIST requested with blocks in flight");
 
     $display("bist: started by bist_start");
     @(negedge clk_reg);

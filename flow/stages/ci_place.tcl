@@ -52,6 +52,8 @@ global_placement -density $place_density
 foreach {clock chains first} $scan_chains {
   scan_stitch $clock $chains $first
 }
+# legal rows, so that the floorplan check sees the halos as placed
+detailed_placement
 estimate_parasitics -placement
 
 # every endpoint constrained, every clock defined, no loop (true when clean)
