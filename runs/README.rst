@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner with
+estimated parasitics, scan flops, clock gates, 5 % OCV and the clock
+uncertainty in. Figures not measured at a stage are left empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 8 9 8 11 10
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - first_synthesis, slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,592
+     - 70,308
+   * - first_synthesis, slice ENGINES = 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,968
+     - 32,602
+   * - first_synthesis, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,716
+     - 21,392
+   * - slice_placement
+     - placement
+     - +5.2
+     - 0.0
+     -
+     -
+     -
+     - 9,178
+     - 70,642
+   * - cluster_placement
+     - placement
+     - -1,451
+     - -15,645
+     -
+     -
+     -
+     - 4,829
+     - 27,103
+   * - ci_trial
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 70,462
+
+Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
+mutants.rst, ci_trial.rst.
