@@ -582,6 +582,15 @@ of 12 um for the merge, 10 um channels between slices and a 30 um west block,
 about 1,105 x 124 um with a ratio of about 8.9. The outline is fixed at RTL
 freeze from the slice's measured utilization.
 
+The first synthesis gave 70,300 cells for the slice, 9,150 um2 with scan
+flops, so the planned size is corrected to the measured one. At 54 % the slice
+then needs a core of (9,150 + 1,404) / 0.54 = 19,540 um2. The height of 92 um
+is kept for the SRAM column, which gives a width of 212 um, taken as a die of
+215 x 92 um (core 19,077 um2, 55.5 % as placed). The cluster becomes 30 um of
+west block, eight slices of 215 um and seven channels of 10 um, 1,821 x 119 um
+with a ratio of 15.3. These sizes are measured before the clock tree and
+routing, and the outline is fixed at RTL freeze.
+
 Inside a slice the six SRAMs stand in a double column at the centre, three
 high with 2 um halos. Engine 0's SRAMs have their pins facing west and engine
 1's are mirrored to face east. The window buffers are at the top of the
