@@ -11,11 +11,10 @@ module acs (
   logic [3:0][14:0] start_metric;
   logic [3:0][3:0]  newest;
 
-  // init is high in the cycle before index 0. The loop registers then take
-  // the start state (metric 0, newest point index 0) instead of the result,
-  // so the start costs no gate at the head of the loop. path_metric keeps
-  // every result, because the best state of the last step is read from it
-  // in the cycle after.
+  // init, in the cycle before index 0, loads the start state into the loop
+  // registers in place of the result to keep it out of the head of the loop
+  // path_metric keeps the result, because the best state of a block's last
+  // step is read from it one cycle later
   for (genvar j = 0; j < 4; j++) begin : g_state
     logic [3:0][12:0] branch;
     logic [3:0][1:0]  branch_index;
@@ -31,7 +30,7 @@ module acs (
     logic [3:0]       next_newest;
 
     // metric select by each predecessor's newest point
-    // A point of subset s with index n has the code {n[1], s[1], n[0], s[0]}.
+    // a point of subset s with index n has the code {n[1], s[1], n[0], s[0]}
     for (genvar s = 0; s < 4; s++) begin : g_branch
       logic [3:0][12:0] option;
       logic [3:0][1:0]  option_index;

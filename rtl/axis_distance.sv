@@ -20,9 +20,9 @@ module axis_distance (
   logic        [9:0] low_distance;
   logic        [9:0] high_distance;
 
-  // offset from the tail, and its negative for the distances below a level
-  // Taking both signs up front keeps a negation out of the path to the
-  // magnitude.
+  // offset from the tail, and its negative
+  // both signs are taken up front to keep a negation out of the path to the
+  // magnitude
   assign offset = 10'($signed(z)) - 10'($signed(tail));
   assign negative = 10'($signed(tail)) - 10'($signed(z));
 
@@ -38,30 +38,12 @@ module axis_distance (
   // subset bit 0: levels -36 and +12, threshold -12
   assign low_high = ~above_12[9];
 
-  always_comb begin
-    if (!below_12[9])
-      low_distance = below_12;
-    else if (!above_12[9])
-      low_distance = to_12;
-    else if (!above_36[9])
-      low_distance = above_36;
-    else
-      low_distance = to_minus_36;
-  end
+  assign low_distance = !below_12[9] ? below_12 : !above_12[9] ? to_12 : !above_36[9] ? above_36 : to_minus_36;
 
   // subset bit 1: levels -12 and +36, threshold +12
   assign high_high = ~below_12[9];
 
-  always_comb begin
-    if (!below_36[9])
-      high_distance = below_36;
-    else if (!below_12[9])
-      high_distance = to_36;
-    else if (!above_12[9])
-      high_distance = above_12;
-    else
-      high_distance = to_minus_12;
-  end
+  assign high_distance = !below_36[9] ? below_36 : !below_12[9] ? to_36 : !above_12[9] ? above_12 : to_minus_12;
 
   // saturation at 63
   assign low_magnitude = low_distance[5:0] | {6{|low_distance[9:6]}};

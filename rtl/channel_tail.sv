@@ -17,8 +17,8 @@ module channel_tail (
   assign im_nine = 12'(h1_im) + (12'(h1_im) <<< 3);
 
   // points with a positive I level, and their negatives
-  // The tail of -p is the negated tail of p plus one when the rounded sum
-  // lies exactly on a half step, because the rounding is not symmetric.
+  // the tail of -p is the negated tail of p, plus one where the rounded sum
+  // lies exactly on a half step (the rounding is not symmetric)
   for (genvar p = 8; p < 16; p++) begin : g_point
     localparam int I_LEVEL = 2 * (p >> 2) - 3;
     localparam int Q_LEVEL = 2 * (p & 3) - 3;

@@ -106,9 +106,8 @@ module engine_datapath (
   );
 
   // block start sequence
-  // Each unit of the filter and metric pipeline changes over to the new
-  // block in the cycle after the previous block's last symbol has left it,
-  // because consecutive blocks follow without a gap.
+  // each stage takes the new block's taps in the cycle after the previous
+  // block's last symbol has left it, because blocks follow without a gap
   always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       front_on <= 1'b0;
@@ -124,7 +123,7 @@ module engine_datapath (
   end
 
   assign lead_load = front_on & (front_count == 4'd5);
-  assign window_load = front_on & (front_count == 4'd8);
+  assign window_load = front_on & (front_count == 4'd7);
   assign tail_load = front_on & (front_count == 4'd10);
 
   always_ff @(posedge taps_clk) begin

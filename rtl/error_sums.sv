@@ -18,7 +18,7 @@ module error_sums (
 );
 
   logic [3:0][17:0]  z_delay;
-  logic [7:0][11:0]  sample_delay;
+  logic [8:0][11:0]  sample_delay;
   logic [5:0][14:0]  difference;
   logic [5:0]        less;
   logic [3:0]        win;
@@ -28,9 +28,9 @@ module error_sums (
   logic [1:0]        point_index;
   logic [1:0]        prev_index;
   logic [3:0]        prev_point;
-  logic [3:0]        window;
-  logic [3:0]        window_first;
-  logic [3:0]        window_last;
+  logic [4:0]        window;
+  logic [4:0]        window_first;
+  logic [4:0]        window_last;
   logic signed [9:0] offset_i;
   logic signed [9:0] offset_q;
   logic [1:0]        level_i_index;
@@ -49,6 +49,8 @@ module error_sums (
   logic signed [8:0] symbol_qq;
   logic signed [8:0] symbol_iq;
   logic signed [8:0] symbol_qi;
+  logic [7:0][11:0]  product;
+  logic [1:0][9:0]   symbol_part;
   logic [3:0][13:0]  sample_term;
   logic [1:0][9:0]   symbol_term;
   logic [3:0][19:0]  sample_sum;
@@ -86,7 +88,7 @@ module error_sums (
   // filtered symbols and samples, delayed to the error
   always_ff @(posedge clk) begin
     z_delay <= {z_delay[2:0], z_q, z_i};
-    sample_delay <= {sample_delay[6:0], sample_prev};
+    sample_delay <= {sample_delay[7:0], sample_prev};
   end
 
   // state with the least new path metric
@@ -118,22 +120,22 @@ module error_sums (
   // window of the sums, steps 16 to 111
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window <= 4'd0;
+      window <= 5'd0;
       word_load <= 1'b0;
     end else begin
-      window <= {window[2:0], step_valid & (step >= 7'd16) & (step <= 7'd111)};
-      word_load <= window[3] & window_last[3];
+      window <= {window[3:0], step_valid & (step >= 7'd16) & (step <= 7'd111)};
+      word_load <= window[4] & window_last[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    window_first <= {window_first[2:0], step == 7'd16};
-    window_last <= {window_last[2:0], step == 7'd111};
+    window_first <= {window_first[3:0], step == 7'd16};
+    window_last <= {window_last[3:0], step == 7'd111};
   end
 
   // error of the tentative decision
   // x(k) lies in subset best_state, and x(k-1) is the newest point of its
-  // predecessor before this step.
+  // predecessor before this step
   assign prev_point = {prev_index[1], from_state[1], prev_index[0], from_state[0]};
 
   always_ff @(posedge clk) begin
@@ -151,12 +153,12 @@ module error_sums (
   end
 
   // terms
-  // x(k-1) is 12 times a level of -3, -1, 1 or 3 on each axis, so its sums
-  // are kept in those levels and scaled by 12 when the words are taken.
-  assign now_i = sample_delay[6][5:0];
-  assign now_q = sample_delay[6][11:6];
-  assign prev_i = sample_delay[7][5:0];
-  assign prev_q = sample_delay[7][11:6];
+  // x(k-1) is 12 times a level of -3, -1, 1 or 3 on each axis, and its sums
+  // are kept in those levels and scaled by 12 when the words are taken
+  assign now_i = sample_delay[7][5:0];
+  assign now_q = sample_delay[7][11:6];
+  assign prev_i = sample_delay[8][5:0];
+  assign prev_q = sample_delay[8][11:6];
   assign triple_i = 9'(error_i) + (9'(error_i) <<< 1);
   assign triple_q = 9'(error_q) + (9'(error_q) <<< 1);
   assign symbol_ii = scale(error_i, triple_i, error_point[3:2]);
@@ -165,33 +167,61 @@ module error_sums (
   assign symbol_iq = scale(error_i, triple_i, error_point[1:0]);
 
   always_ff @(posedge clk) begin
-    sample_term[0] <= 14'(error_i * now_i) + 14'(error_q * now_q);
-    sample_term[1] <= 14'(error_q * now_i) - 14'(error_i * now_q);
-    sample_term[2] <= 14'(error_i * prev_i) + 14'(error_q * prev_q);
-    sample_term[3] <= 14'(error_q * prev_i) - 14'(error_i * prev_q);
-    symbol_term[0] <= 10'(symbol_ii) + 10'(symbol_qq);
-    symbol_term[1] <= 10'(symbol_qi) - 10'(symbol_iq);
+    product[0] <= 12'(error_i * now_i);
+    product[1] <= 12'(error_q * now_q);
+    product[2] <= 12'(error_q * now_i);
+    product[3] <= 12'(error_i * now_q);
+    product[4] <= 12'(error_i * prev_i);
+    product[5] <= 12'(error_q * prev_q);
+    product[6] <= 12'(error_q * prev_i);
+    product[7] <= 12'(error_i * prev_q);
+    symbol_part[0] <= 10'(symbol_ii) + 10'(symbol_qq);
+    symbol_part[1] <= 10'(symbol_qi) - 10'(symbol_iq);
+  end
+
+  always_ff @(posedge clk) begin
+    sample_term[0] <= 14'($signed(product[0])) + 14'($signed(product[1]));
+    sample_term[1] <= 14'($signed(product[2])) - 14'($signed(product[3]));
+    sample_term[2] <= 14'($signed(product[4])) + 14'($signed(product[5]));
+    sample_term[3] <= 14'($signed(product[6])) - 14'($signed(product[7]));
+    symbol_term <= symbol_part;
   end
 
   // sums
-  always_ff @(posedge clk) begin
-    if (window[3]) begin
-      for (int w = 0; w < 4; w++)
-        sample_sum[w] <= (window_first[3] ? 20'd0 : sample_sum[w]) + 20'($signed(sample_term[w]));
-      for (int w = 0; w < 2; w++)
-        symbol_sum[w] <= (window_first[3] ? 17'd0 : symbol_sum[w]) + 17'($signed(symbol_term[w]));
+  for (genvar w = 0; w < 4; w++) begin : g_sample_sum
+    always_ff @(posedge clk) begin
+      if (window[4])
+        sample_sum[w] <= (window_first[4] ? 20'd0 : sample_sum[w]) + 20'($signed(sample_term[w]));
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_symbol_sum
+    always_ff @(posedge clk) begin
+      if (window[4])
+        symbol_sum[w] <= (window_first[4] ? 17'd0 : symbol_sum[w]) + 17'($signed(symbol_term[w]));
     end
   end
 
   // words held for the top until the next block's sums are done
-  always_ff @(posedge word_clk) begin
-    if (!rst_n) begin
-      words <= '0;
-    end else begin
-      for (int w = 0; w < 4; w++)
+  for (genvar w = 0; w < 4; w++) begin : g_sample_word
+    always_ff @(posedge word_clk) begin
+      if (!rst_n)
+        words[w] <= '0;
+      else
         words[w] <= sample_sum[w][19:4];
-      for (int w = 0; w < 2; w++)
-        words[4 + w] <= 16'((20'($signed(symbol_sum[w])) * 20'sd12) >>> 4);
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_symbol_word
+    logic signed [19:0] scaled;
+
+    assign scaled = 20'($signed(symbol_sum[w])) * 20'sd12;
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n)
+        words[4 + w] <= '0;
+      else
+        words[4 + w] <= scaled[19:4];
     end
   end
 

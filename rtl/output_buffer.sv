@@ -11,8 +11,8 @@ module output_buffer (
   logic [383:0] decisions;
   logic [3:0]   word;
 
-  // The traceback fills from the top of the block, so the steps enter at
-  // the low end and move up. The slot takes six from the low end a cycle.
+  // steps enter at the low end and move up as the traceback runs from the end
+  // of the block, and the slot takes six a cycle from the low end
   always_ff @(posedge clk) begin
     if (store)
       decisions <= {decisions[367:0], codes};

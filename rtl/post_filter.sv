@@ -11,7 +11,7 @@ module post_filter (
   output logic [8:0]  z_q
 );
 
-  logic [3:0][11:0]   delay;
+  logic [2:0][11:0]   delay;
   logic [11:0]        lead;
   logic [31:0]        tap;
   logic signed [7:0]  c0_re;
@@ -22,6 +22,14 @@ module post_filter (
   logic signed [5:0]  now_q;
   logic signed [5:0]  prev_i;
   logic signed [5:0]  prev_q;
+  logic signed [13:0] now_ii;
+  logic signed [13:0] now_iq;
+  logic signed [13:0] now_qi;
+  logic signed [13:0] now_qq;
+  logic signed [13:0] prev_ii;
+  logic signed [13:0] prev_iq;
+  logic signed [13:0] prev_qi;
+  logic signed [13:0] prev_qq;
   logic signed [14:0] now_re;
   logic signed [14:0] now_im;
   logic signed [14:0] prev_re;
@@ -32,11 +40,11 @@ module post_filter (
   logic signed [10:0] round_im;
 
   // sample delay
-  // The window's r(-1) takes the place of the previous block's last symbol
-  // as the first sample enters the filter.
+  // r(-1) of the window replaces the previous block's last sample as the
+  // first sample enters the filter
   always_ff @(posedge clk) begin
-    delay <= {delay[2:0], sample_data};
-    sample_prev <= window_load ? lead : delay[3];
+    delay <= {delay[1:0], sample_data};
+    sample_prev <= window_load ? lead : delay[2];
   end
 
   always_ff @(posedge clk) begin
@@ -54,17 +62,28 @@ module post_filter (
   assign c1_re = tap[23:16];
   assign c1_im = tap[31:24];
 
-  assign now_i = delay[3][5:0];
-  assign now_q = delay[3][11:6];
+  assign now_i = delay[2][5:0];
+  assign now_q = delay[2][11:6];
   assign prev_i = sample_prev[5:0];
   assign prev_q = sample_prev[11:6];
 
-  // products
+  // products, then the sums of each tap
   always_ff @(posedge clk) begin
-    now_re <= 15'(c0_re * now_i) - 15'(c0_im * now_q);
-    now_im <= 15'(c0_re * now_q) + 15'(c0_im * now_i);
-    prev_re <= 15'(c1_re * prev_i) - 15'(c1_im * prev_q);
-    prev_im <= 15'(c1_re * prev_q) + 15'(c1_im * prev_i);
+    now_ii <= 14'(c0_re * now_i);
+    now_iq <= 14'(c0_im * now_q);
+    now_qi <= 14'(c0_im * now_i);
+    now_qq <= 14'(c0_re * now_q);
+    prev_ii <= 14'(c1_re * prev_i);
+    prev_iq <= 14'(c1_im * prev_q);
+    prev_qi <= 14'(c1_im * prev_i);
+    prev_qq <= 14'(c1_re * prev_q);
+  end
+
+  always_ff @(posedge clk) begin
+    now_re <= 15'(now_ii) - 15'(now_iq);
+    now_im <= 15'(now_qq) + 15'(now_qi);
+    prev_re <= 15'(prev_ii) - 15'(prev_iq);
+    prev_im <= 15'(prev_qq) + 15'(prev_qi);
   end
 
   // sum, rounding and saturation

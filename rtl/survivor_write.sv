@@ -15,8 +15,8 @@ module survivor_write (
   logic [2:0][15:0] steps;
 
   // step count
-  // first is high while the ACS works on index 0, so the decision
-  // register holds step 0 in the next cycle.
+  // first is high while the ACS works on index 0, and the decision register
+  // holds step 0 one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_valid <= 1'b0;

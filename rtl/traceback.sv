@@ -15,13 +15,13 @@ module traceback (
   logic       half;
   logic [4:0] word;
   logic       tracing;
-  logic [4:0] trace_word;
+  logic [2:0] trace_group;
   logic [1:0] state;
   logic [1:0] chain [5];
 
   // word reads, from word 31 down to word 4
-  // Steps 0 to 15 are leading overlap and give no delivered decision, so
-  // words 3 to 0 are not read.
+  // steps 0 to 15 are leading overlap with no delivered decision, and words
+  // 3 to 0 are not read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ren <= 1'b0;
@@ -41,7 +41,7 @@ module traceback (
   end
 
   always_ff @(posedge clk) begin
-    trace_word <= word;
+    trace_group <= word[4:2];
   end
 
   assign raddr = {half, word};
@@ -57,13 +57,13 @@ module traceback (
     assign codes[4 * m +: 4] = {step_decision[1], chain[m + 1][1], step_decision[0], chain[m + 1][0]};
   end
 
-  // The best final state is taken in the cycle of the first read, before
-  // the error unit moves on to the next block.
+  // the best final state is taken at the first read, before the error unit
+  // moves on to the next block
   always_ff @(posedge clk) begin
     state <= tracing ? chain[0] : best_state;
   end
 
   assign active = ren | tracing;
-  assign store = tracing & (trace_word[4:2] != 3'b111);
+  assign store = tracing & (trace_group != 3'b111);
 
 endmodule
