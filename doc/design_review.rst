@@ -24,7 +24,7 @@ run is kept in the README and in runs/.
      - high
      - The sequencer starts the capture at word 13 of the previous valid
        block and cancels it if no block follows. The ACS is timed from its
-       own block's marker, index 0 at 13 cycles after the marker reaches the
+       own block's marker, index 0 at 14 cycles after the marker reaches the
        slice.
      - bench runs ``half_load`` and ``gap_single``, every decision against
        the model

@@ -335,8 +335,8 @@ one whose guessed capture was cancelled. That slice is always free: its last
 block started 128 cycles before the next one would have, as at full load.
 
 Each engine's ACS is timed from its own block's marker. Window index 0 is
-processed 13 cycles after the marker word reaches the slice, and index i
-follows i cycles later. Index 112 is then needed 125 cycles after the marker,
+processed 14 cycles after the marker word reaches the slice's pins (13 after
+its input register), and index i follows i cycles later. Index 112 is then needed 125 cycles after the marker,
 while it arrives 16 cycles after it at full load and 32 in the 400G mode.
 
 Cluster timing
@@ -369,14 +369,17 @@ latency of 198 cycles from the pins to the pins, below the limit of 300.
 
 The latency splits as 4 cycles of input stage and wake-up delay, up to 4 of
 broadcast, 13 + 127 of ACS, 4 of survivor flush, 32 of traceback, and the
-output slot and merge. The slot starts between 184 and 190 cycles after the
-marker reaches the slice, so the traceback has finished in every slice.
+output slot and merge. The slot strobe reaches a slice between 183 and 189 cycles after the
+marker, so the traceback has finished in every slice.
 
 Slice interface timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 All ``seq_`` strobes travel with the broadcast word that they refer to, so a
-slice sees them in the same cycle as that word on its ``sym_`` inputs.
+slice sees them in the same cycle as that word on its ``sym_`` inputs. The
+slice registers every input at its pins before use, so no path from a stripe
+flop of the top crosses into the slice's logic. The cycles below are those at
+the slice's pins.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +394,7 @@ slice sees them in the same cycle as that word on its ``sym_`` inputs.
        (its marker word) is window word 3.
    * - ``seq_block``
      - This valid word is the marker word of a block for this slice. The ACS
-       processes index 0 13 cycles later. The taps on ``coef_data`` in this
+       processes index 0 14 cycles later. The taps on ``coef_data`` in this
        cycle are loaded for the block.
    * - ``seq_cancel``
      - The window started by the last ``seq_capture`` is discarded. Its half
@@ -400,7 +403,7 @@ slice sees them in the same cycle as that word on its ``sym_`` inputs.
      - Traffic has ended. The open window takes no more words.
    * - ``seq_slot``
      - The output slot of the slice's oldest finished block starts. The slice
-       drives word 0 on ``dec_data`` and ``err_data`` in the next cycle and
+       drives word 0 on ``dec_data`` and ``err_data`` two cycles later and
        words 1 to 15 in the cycles after that.
 
 After ``seq_capture`` the capture writes every valid word until the window

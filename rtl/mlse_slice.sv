@@ -44,23 +44,73 @@ module mlse_slice #(
   logic [3:0]                error_word;
   logic [3:0]                error_select;
   logic [11:0][15:0]         slot_words;
+  logic                      reset_n;
+  logic                      valid_q;
+  logic [143:0]              data_q;
+  logic                      capture_q;
+  logic                      first_q;
+  logic                      block_q;
+  logic                      cancel_q;
+  logic                      close_q;
+  logic                      slot_q;
+  logic [95:0]               coef_q;
+  logic                      bist_start_q;
+
+  // Every input is registered at the pin, so that no path from the top's
+  // stripe flops crosses the slice. The top issues the strobes one cycle
+  // early to keep the cluster's timing.
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_core_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      valid_q <= 1'b0;
+      capture_q <= 1'b0;
+      first_q <= 1'b0;
+      block_q <= 1'b0;
+      cancel_q <= 1'b0;
+      close_q <= 1'b0;
+      slot_q <= 1'b0;
+      bist_start_q <= 1'b0;
+    end else begin
+      valid_q <= sym_valid;
+      capture_q <= seq_capture;
+      first_q <= seq_first;
+      block_q <= seq_block;
+      cancel_q <= seq_cancel;
+      close_q <= seq_close;
+      slot_q <= seq_slot;
+      bist_start_q <= bist_start;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (sym_valid)
+      data_q <= sym_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (seq_block)
+      coef_q <= coef_data;
+  end
 
   // engines, X on engine 0 and Y on engine 1
   for (genvar e = 0; e < 2; e++) begin : g_engine
     if (e < ENGINES) begin : g_present
       mlse_engine u_engine (
         .clk          (clk_core),
-        .rst_n        (rst_core_n),
+        .rst_n        (reset_n),
         .test_mode    (test_mode),
-        .sym_valid    (sym_valid),
-        .sym_lanes    (sym_data[72*e +: 72]),
-        .seq_capture  (seq_capture),
-        .seq_first    (seq_first),
-        .seq_block    (seq_block),
-        .seq_cancel   (seq_cancel),
-        .seq_close    (seq_close),
-        .seq_slot     (seq_slot),
-        .taps         (coef_data[48*e +: 48]),
+        .sym_valid    (valid_q),
+        .sym_lanes    (data_q[72*e +: 72]),
+        .seq_capture  (capture_q),
+        .seq_first    (first_q),
+        .seq_block    (block_q),
+        .seq_cancel   (cancel_q),
+        .seq_close    (close_q),
+        .seq_slot     (slot_q),
+        .taps         (coef_q[48*e +: 48]),
         .out_valid    (out_valid[e]),
         .out_dec      (out_dec[e]),
         .err_words    (err_words[e]),
@@ -84,7 +134,7 @@ module mlse_slice #(
   assign dec_data = {out_dec[1], out_dec[0]};
 
   // error words, six of each engine in the first 12 cycles of the slot
-  assign error_enable = ~rst_core_n | seq_slot | err_valid;
+  assign error_enable = ~reset_n | slot_q | err_valid;
 
   clock_gate u_error_gate (
     .clk       (clk_core),
@@ -94,14 +144,14 @@ module mlse_slice #(
   );
 
   assign slot_words = err_words;
-  assign error_select = seq_slot ? 4'd0 : error_word;
+  assign error_select = slot_q ? 4'd0 : error_word;
 
   always_ff @(posedge error_gclk) begin
-    if (!rst_core_n) begin
+    if (!reset_n) begin
       err_valid <= 1'b0;
       err_data <= 16'd0;
       error_word <= 4'd0;
-    end else if (seq_slot | (err_valid & (error_word <= LAST_ERROR_WORD))) begin
+    end else if (slot_q | (err_valid & (error_word <= LAST_ERROR_WORD))) begin
       err_valid <= 1'b1;
       err_data <= slot_words[error_select];
       error_word <= error_select + 4'd1;
@@ -117,9 +167,9 @@ module mlse_slice #(
     .MEMORIES (MEMORIES)
   ) u_bist (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (reset_n),
     .test_mode  (test_mode),
-    .bist_start (bist_start),
+    .bist_start (bist_start_q),
     .bist_done  (bist_done),
     .bist_fail  (bist_fail),
     .active     (bist_active),

@@ -147,7 +147,8 @@ module sequencer (
   assign in_flight = flight_count != 8'd0;
   assign traffic = traffic_q;
 
-  // output slots, in block order, each due 192 - 2d cycles after acceptance
+  // output slots, in block order, each due 191 - 2d cycles after acceptance,
+  // one cycle ahead of the slice's output because the slice registers its pins
   logic [7:0]             now;
   logic [7:0]             slot_delay;
   logic [SLOTS-1:0][7:0]  slot_due;
@@ -159,14 +160,14 @@ module sequencer (
 
   always_comb begin
     case (next_slice)
-      3'd0: slot_delay = 8'd184;
-      3'd1: slot_delay = 8'd186;
-      3'd2: slot_delay = 8'd188;
-      3'd3: slot_delay = 8'd190;
-      3'd4: slot_delay = 8'd190;
-      3'd5: slot_delay = 8'd188;
-      3'd6: slot_delay = 8'd186;
-      default: slot_delay = 8'd184;
+      3'd0: slot_delay = 8'd183;
+      3'd1: slot_delay = 8'd185;
+      3'd2: slot_delay = 8'd187;
+      3'd3: slot_delay = 8'd189;
+      3'd4: slot_delay = 8'd189;
+      3'd5: slot_delay = 8'd187;
+      3'd6: slot_delay = 8'd185;
+      default: slot_delay = 8'd183;
     endcase
   end
 
