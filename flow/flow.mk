@@ -17,7 +17,7 @@ SLICE_VIEWS := $(SLICE)/views/mlse_slice.lef $(SLICE)/views/mlse_slice_slow.lib 
 .PHONY: flow-force synth floorplan place views ci-place check-floorplan images \
   synth-mlse_slice floorplan-mlse_slice place-mlse_slice views-mlse_slice \
   synth-mlse_cluster floorplan-mlse_cluster place-mlse_cluster synth-mlse_slice-engines1 \
-  check-floorplan-mlse_slice check-floorplan-mlse_cluster clock-mlse_slice clock-mlse_cluster
+  clock-mlse_slice clock-mlse_cluster
 
 synth: synth-mlse_slice synth-mlse_cluster
 floorplan: floorplan-mlse_slice floorplan-mlse_cluster
@@ -116,7 +116,7 @@ ci-place: $(SLICE)/2_floorplan.odb
 	  echo "ci-place: the constraints name objects that do not exist"; exit 1; fi
 	@echo "ci-place: passed"
 
-# floorplan check on a placed database
+# floorplan check on a placed database (pattern targets, so not phony)
 check-floorplan-%: $(BUILD_ROOT)/%/3_place.odb
 	LEVEL=$* OUT_DIR=$(BUILD_ROOT)/$* $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
@@ -136,3 +136,7 @@ $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/clock.sum
 
 clock-mlse_slice: $(SLICE)/4_cts.odb
 clock-mlse_cluster: $(CLUSTER)/4_cts.odb
+
+# trial global route of a placed level, for its congestion
+congestion-%: $(BUILD_ROOT)/%/3_place.odb
+	$(call flow_run,$*,congestion,,$(call openroad_stage,congestion))

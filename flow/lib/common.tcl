@@ -40,6 +40,11 @@ proc read_timing {{corner slow}} {
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+
+  # the kit gives M8 and M9 no resistance, which stops the grid analysis;
+  # these are the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc load_stage {odb} {

@@ -9,6 +9,9 @@ proc scan_swap {scan_enable_port} {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} continue
     set scan_master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
     set nets {}
     foreach term {D CLK QN} {
       dict set nets $term [[$inst findITerm $term] getNet]
@@ -21,6 +24,11 @@ proc scan_swap {scan_enable_port} {
       }
     }
     [$scan_inst findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $scan_inst setOrient $orient
+      $scan_inst setLocation $x $y
+      $scan_inst setPlacementStatus $status
+    }
     incr swapped
   }
   puts "scan: $swapped flops swapped to scan flops"
@@ -47,41 +55,49 @@ proc clock_source {inst} {
   return ""
 }
 
-# chains by location: the core's flops are cut into vertical bands, one a
-# chain, and each band is walked as a snake in rows of about five microns;
-# chain k runs from port scan_in[k] to port scan_out[k]
+# chains by location: the flops are put on one loop that runs east through
+# the north half of the core and back west through the south half, in
+# columns of five microns walked as a snake, and chain k takes every n-th
+# flop of the loop; every chain so starts and ends near the west edge, where
+# its ports are, and runs from port scan_in[k] to port scan_out[k]
 proc scan_stitch {clock_port chains {first 0}} {
   set block [ord::get_db_block]
-  set flops {}
+  set column [expr {5 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set outbound {}
+  set inbound {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[clock_source $inst] ne $clock_port} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  set row [expr {5 * [$block getDbUnitsPerMicron]}]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    set keyed {}
-    foreach flop $band {
-      lassign $flop x y inst
-      set stripe [expr {$y / $row}]
-      set key [expr {$stripe % 2 ? -$x : $x}]
-      lappend keyed [list $stripe $key $inst]
+    set stripe [expr {$x / $column}]
+    if {$y >= $middle} {
+      lappend outbound [list $stripe [expr {$stripe % 2 ? -$y : $y}] $inst]
+    } else {
+      lappend inbound [list [expr {-$stripe}] [expr {$stripe % 2 ? -$y : $y}] $inst]
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  }
+  set loop {}
+  foreach half [list $outbound $inbound] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
+      lappend loop [lindex $item 2]
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ordered {}
+    for {set index $chain} {$index < [llength $loop]} {incr index $chains} {
+      lappend ordered [lindex $loop $index]
+    }
 
     # a chain must not end on a synchronizer's first stage
-    set last [lindex $ordered end]
-    if {[llength $ordered] > 1 && [string match {*_sync.stage?0?*} [[lindex $last 2] getName]]} {
-      set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+    if {[llength $ordered] > 1 && [string match {*_sync.stage?0?*} [[lindex $ordered end] getName]]} {
+      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
     }
+
     set port [expr {$first + $chain}]
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-    foreach item $ordered {
-      set inst [lindex $item 2]
+    foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }

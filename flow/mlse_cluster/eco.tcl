@@ -1,3 +1,5 @@
+buffer_ports -inputs -outputs
+
 # electrical repair, then setup on the placed design
 repair_design -slew_margin 10 -cap_margin 10
 report_stage 3_2_repair_design

@@ -80,6 +80,87 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# the pipeline flops that face a slice are anchored next to it before
+# global placement: those that drive its north pins in the north stripe
+# above the pin, those that take its south pins in the south stripe below
+# it, and those on its west pins in the channel to its west; each broadcast
+# and merge stage then sits at its own slice pitch as the data flow wants,
+# and placement is free to move them again once the rest has settled
+proc is_register {inst} {
+  return [string match {*DFF*} [[$inst getMaster] getName]]
+}
+
+# the registers behind a slice pin: its driver or its loads, directly or
+# through one small gate (the inverter on a QN output, a merge multiplexer)
+proc registers_behind {iterm} {
+  set found {}
+  set input [$iterm isInputSignal]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$input != [$other isOutputSignal]} continue
+    if {[is_register $inst]} {
+      lappend found $inst
+      continue
+    }
+    if {[llength [$inst getITerms]] > 8} continue
+    foreach inner [$inst getITerms] {
+      if {[$inner getSigType] ne "SIGNAL" || [$inner isOutputSignal] == $input || [$inner getNet] eq "NULL"} continue
+      foreach far [[$inner getNet] getITerms] {
+        if {[is_register [$far getInst]] && [$far isOutputSignal] == $input} { lappend found [$far getInst] }
+      }
+    }
+  }
+  return $found
+}
+
+# a cell takes its row's orientation, so that its rails meet the grid's
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+proc anchor {inst x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set site [expr {round(0.054 * $micron)}]
+  set row_y [lindex [lsort -integer -index 1 [lmap bottom [dict keys $::row_orient] { list $bottom [expr {round(abs($bottom - $y * $micron))}] }]] 0 0]
+  $inst setOrient [dict get $::row_orient $row_y]
+  $inst setLocation [expr {round($x * $micron / $site) * $site}] $row_y
+  $inst setPlacementStatus FIRM
+}
+
+set slice_top [expr {$slice_y + $slice_height}]
+foreach name $slices {
+  set inst [$block findInst $name]
+  set origin_x [expr {[[$inst getBBox] xMin] / double($micron)}]
+  set anchored 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {clk_core scan_en test_mode} || [string match scan_* $pin]} continue
+    set pin_box [[$iterm getMTerm] getBBox]
+    set pin_x [expr {$origin_x + [$pin_box xMin] / double($micron)}]
+    set pin_y [expr {$slice_y + [$pin_box yMin] / double($micron)}]
+    foreach register [registers_behind $iterm] {
+      if {[$register getPlacementStatus] eq "FIRM"} continue
+      set lane [expr {$count % 8}]
+      incr count
+      if {$pin_y > $slice_top - 1.0} {
+        anchor $register $pin_x [expr {$slice_top + $slice_halo + 0.3 + 0.54 * $lane}]
+      } elseif {$pin_y < $slice_y + 1.0} {
+        anchor $register $pin_x [expr {$slice_y - $slice_halo - 0.3 - 0.54 * ($lane + 1)}]
+      } else {
+        anchor $register [expr {$origin_x - $channel_width / 2.0}] $pin_y
+      }
+      incr anchored
+    }
+  }
+  puts "floorplan: $anchored pipeline flops anchored beside $name"
+}
+
 # sign-off feeds each supply at the bumps, 50 um apart with VDD and VSS
 # alternating, at points on every M9 strap of the bump's net under its pad
 proc strap_boxes {net_name layer_name} {

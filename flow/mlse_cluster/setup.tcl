@@ -6,6 +6,7 @@ set rtl_exclude {}
 set blackbox_modules {mlse_slice}
 set synth_vts {LVT RVT SLVT}
 set abc_delay_target 1000
+set keep_registers 1
 
 # floorplan
 set slice_count 8

@@ -6,6 +6,7 @@ set rtl_exclude {}
 set blackbox_modules {}
 set synth_vts {LVT RVT SLVT}
 set abc_delay_target 1000
+set keep_registers 0
 
 # floorplan
 set die_width 215.0

@@ -64,6 +64,9 @@ report_checks -unconstrained -path_delay max -group_path_count 5 > $out_dir/repo
 
 report_stage ci_global
 report_paths ci_global
+
+# the shift constraints are read last, only so that their names are checked too
+read_sdc constraints/$level.shift.sdc
 write_db $out_dir/3_1_global.odb
 
 if {[llength $failures]} {

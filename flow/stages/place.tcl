@@ -3,8 +3,14 @@ source flow/lib/scan.tcl
 
 load_stage $out_dir/2_floorplan.odb
 
-# global placement
+# global placement around the flops that the floorplan anchored, which are
+# then free to move in repair and legalization
 global_placement -density $place_density
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 report_stage 3_1_global
 
 # chains stitched by location now that the flops have places
@@ -14,7 +20,6 @@ foreach {clock chains first} $scan_chains {
 
 # buffers at the ports, then electrical and setup repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
 source flow/$level/eco.tcl
 
 # legal placement

@@ -38,6 +38,15 @@ hierarchy -check -top $design
 
 techmap -map flow/lib/clock_gate_icg.v
 
+# registers that the rtl repeats on purpose, such as the same stage of the
+# two broadcast arms, would otherwise be merged into one that serves both
+# ends of the strip
+if {$keep_registers} {
+  yosys proc
+  flatten
+  setattr -set keep 1 t:$*dff*
+}
+
 # generic synthesis: kogge-stone carry, no full-adder cells, abc left for the end
 synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
