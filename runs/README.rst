@@ -73,5 +73,24 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      - 70,462
 
+   * - slice_placement, inputs registered
+     - placement
+     - -0.7
+     - -0.7
+     -
+     -
+     -
+     - 9,555
+     - 73,596
+   * - cluster_placement, arms kept apart
+     - placement
+     - -61.2
+     - -107.8
+     -
+     -
+     -
+     - 4,932
+     - 28,145
+
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst.

@@ -45,7 +45,39 @@ lies at the south edge of the slice, so the slice needs a register at that
 pin. The ``scan_en`` net was also left unbuffered (slew limit misses on every
 SE pin).
 
-Fix, not yet run: chains ordered out along the north stripe and back along
-the south stripe with their ports at the west edge; a register on the slice
-side of ``seq_slot``; ``scan_en`` buffered by repair like any high-fanout net.
+Second run. Three causes were fixed. Flat synthesis had merged the equal
+stages of the two broadcast arms, so one flop drove both ends of the strip;
+the top's synthesis now keeps every register of the RTL. The chains are
+stitched out along the north stripe and back along the south stripe, with
+their ports at the west edge. The slice registers its inputs at the pins
+(slice_placement.rst), and the top issues the slot one cycle earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - top cells
+     - 27,103
+     - 28,145
+   * - WNS (ps)
+     - -1,451.3
+     - -61.2
+   * - TNS (ps)
+     - -15,644.6
+     - -107.8
+   * - SLVT share
+     - 8.7 %
+     - 7.2 %
+
+The two failing endpoints are the synchronous reset from a merge stage into
+the fourth broadcast stage of the west arm::
+
+    -61.2  g_arm[0].g_merge[3].u_merge.rst_n -> g_arm[0].g_stage[4].u_broadcast.close_out
+    -46.6  g_arm[0].g_merge[3].u_merge.rst_n -> g_arm[0].g_stage[4].u_broadcast.slot_out
+
+The reset pipeline register of one stage resets the broadcast register of the
+next, one slice pitch away. The target of -55 ps at placement is missed by
+6 ps. The next fix is a reset register beside each broadcast stage.
 Not run: clock tree, routing.

@@ -42,6 +42,38 @@ distance registers of the branch-metric array::
 The filtered symbol fans out to 32 distance units in each engine, so this
 stage carries the largest load of the datapath.
 
+Second run. The cluster's placement showed the slice's timing view asking
+390 to 585 ps of setup on its strobe pins, which fanned straight into both
+engines. The slice now registers every input at its pins (73,260 cells
+synthesized) and the top issues the output slot one cycle earlier. Placed
+again with the same outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Inputs registered
+   * - cells
+     - 70,642
+     - 73,596
+   * - utilization
+     - 55.5 %
+     - 57.4 %
+   * - WNS (ps)
+     - +5.2
+     - -0.7
+   * - TNS (ps)
+     - 0.0
+     - -0.7
+   * - worst setup of a strobe pin in the slow view (ps)
+     - 585 (``seq_slot``)
+     - 287 (``sym_valid``)
+
+The worst path is still the filtered symbol into the distance registers
+(-0.7 ps, engine 0). The input registers are placed near their loads rather
+than at the pins, which leaves up to 287 ps of setup at a pin.
+
 Early sign-off on this database (``signoff run --early``) passes lock,
 placement taps, sdc, constrained and exceptions in both modes.
 
