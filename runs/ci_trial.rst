@@ -20,3 +20,25 @@ that database. The same targets then passed in a separate build folder
 Every other step passed or was open as listed: lock N/A (a clone has no
 locked folder beside it), design, bench and coverage passed at both levels,
 mutants open at both, and the early runs passed.
+
+A second trial at commit c0ca3ab took about 24 minutes (the cluster's
+mutants 1,374 s). Design, bench and coverage passed at both levels, and the
+cluster's mutants were open as listed. It failed on the slice's mutant item
+``all`` (25 of 30 caught against 26), which the registered slice inputs had
+moved and which had no pending row::
+
+    FAIL  mutants      0 of 2 items passed, 295 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The row was added, and the slice's function checks then ended OPEN. Make
+stopped the flow part of that trial after the failure, so it was run again
+on its own in a fresh build folder (``make ci-flow BUILD_ROOT=build/ci2``).
+That run passed every step::
+
+    ci-place: passed
+    SIGNOFF PARTIAL mlse_slice (not signed off): 5 passed
+    SIGNOFF PARTIAL mlse_cluster (not signed off): 4 passed; not applicable: placement
+    check_floorplan: passed on build/ci2/mlse_slice/3_1_global.odb
+
+No full trial of the final commit was run, so CI as a whole has not been seen
+to pass in one run.

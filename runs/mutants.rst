@@ -25,6 +25,10 @@ day.
      - 12 runs, with ``lms_step``
      - passed
      - 12 to 13 of 20
+   * - ``mlse_slice``
+     - 12 runs, slice inputs registered (commit c0ca3ab)
+     - 25 of 30 (83 %)
+     - 12 of 20 (60 %)
    * - ``mlse_cluster``
      - 10 runs
      - 22 of 30 (73 %)
@@ -32,6 +36,10 @@ day.
    * - ``mlse_cluster``
      - 12 runs
      - 22 to 23 of 30 (73 to 77 %)
+     - passed
+   * - ``mlse_cluster``
+     - 12 runs, commit c0ca3ab
+     - 22 of 30 (73 %)
      - passed
 
 The first survivors led to two better tests. ``slice_bist.check`` stuck at 0
