@@ -10,8 +10,8 @@ set keep_registers 1
 
 # floorplan
 set slice_count 8
-set north_stripe 15.0
-set south_stripe 12.0
+set north_stripe 24.0
+set south_stripe 16.0
 set channel_width 10.0
 set west_block 30.0
 set core_margin 1.08

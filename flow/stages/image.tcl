@@ -3,6 +3,15 @@ set out_dir $::env(OUT_DIR)
 read_db $out_dir/3_place.odb
 
 # cells, macros and pins, without the supply grid that would hide them
-save_image -resolution [expr {$level eq "mlse_cluster" ? 0.8 : 0.1}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $out_dir/3_place.png
+set hide_supplies {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -resolution [expr {$level eq "mlse_cluster" ? 0.8 : 0.1}] {*}$hide_supplies $out_dir/3_place.png
+
+# the strip is too long to show its cells whole: the centre is drawn apart
+if {$level eq "mlse_cluster"} {
+  set die [[ord::get_db_block] getDieArea]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]
+  set height [expr {[$die yMax] / double($micron)}]
+  save_image -area [list [expr {$middle - 260}] 0 [expr {$middle + 260}] $height] -resolution 0.2 \
+    {*}$hide_supplies $out_dir/3_place_centre.png
+}

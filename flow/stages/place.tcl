@@ -22,7 +22,11 @@ foreach {clock chains first} $scan_chains {
 estimate_parasitics -placement
 source flow/$level/eco.tcl
 
-# legal placement
+# legal placement, then one more setup pass for the few paths that
+# legalization lengthened, and legal again
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
