@@ -49,3 +49,6 @@ signoff: place
 	$(SIGNOFF) run signoff/mlse_cluster.toml
 
 include flow/flow.mk
+
+# the project's own checks, one fragment each
+include $(sort $(wildcard scripts/*.mk))

@@ -449,8 +449,12 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own clock domain. The released core
 reset reaches each slice as a synchronous reset through a pipeline of two
-registers in the west block and one per broadcast stage. Every flip-flop other
-than the synchronizers has a synchronous reset or none.
+registers in the west block and one per broadcast stage. The input stage,
+sequencer, output stage and LMS at the centre of the strip take the core reset
+through one more register, so they enter and leave reset one cycle after the
+west block. This register keeps the 900 um from the west block out of the
+reset's fan-out. Every flip-flop other than the synchronizers has a
+synchronous reset or none.
 
 .. list-table::
    :header-rows: 1
@@ -551,12 +555,38 @@ clock ahead of the strip gate.
 Scan
 ----
 
-Every flip-flop is on a scan chain and no chain mixes clock domains. A slice
-has four chains. The cluster has 16 chains on ``clk_core``, each threading two
-slices' chains and part of the top's flops, and one on ``clk_reg``. When
-``test_mode`` is 1 each reset synchronizer passes its reset pin straight
-through, so that a pattern shifting through a synchronizer does not clear its
-domain.
+Every flip-flop is on a scan chain and no chain mixes clock domains. The
+scan flop of the kit inverts, so a chain passes an odd or even number of
+inversions, which the scan shift simulation counts. A slice has four chains,
+stitched by location after placement, each from ``scan_in[k]`` to
+``scan_out[k]`` on the west edge.
+
+The cluster has 16 chains on ``clk_core`` and one on ``clk_reg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Chain
+     - Order
+   * - 0
+     - ``scan_in[0]``, core reset synchronizer, chain 0 of slice 0, chain 0
+       of slice 1, top flops, ``scan_out[0]``
+   * - 4p + k (1 to 15)
+     - ``scan_in[4p+k]``, chain k of slice 2p, chain k of slice 2p + 1, top
+       flops, ``scan_out[4p+k]``
+   * - 16
+     - ``scan_in[16]``, ``clk_reg`` reset synchronizer, top ``clk_reg``
+       flops, ``scan_out[16]``
+
+The RTL connects the slices and the synchronizers in this order, and the
+flow stitches the top's flops by location behind them. The kit has no scan
+flop with an asynchronous clear, so each reset synchronizer has a
+multiplexer ahead of its first stage that takes ``scan_in`` while
+``scan_en`` is 1. When ``test_mode`` is 1 each reset synchronizer passes its
+reset pin straight through, so that a pattern shifting through a
+synchronizer does not clear its domain. No chain ends on the first stage of
+a synchronizer.
 
 BIST
 ----

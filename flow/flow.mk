@@ -3,6 +3,7 @@ BUILD_ROOT ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 NICE ?= nice -n 10
 export FLOW_HOME BUILD_ROOT
 
@@ -15,20 +16,21 @@ SLICE_VIEWS := $(SLICE)/views/mlse_slice.lef $(SLICE)/views/mlse_slice_slow.lib 
   $(SLICE)/views/mlse_slice_typical.lib $(SLICE)/views/mlse_slice_fast.lib
 
 .PHONY: flow-force synth floorplan place views ci-place check-floorplan images \
-  synth-mlse_slice floorplan-mlse_slice place-mlse_slice views-mlse_slice \
+  synth-mlse_slice floorplan-mlse_slice place-mlse_slice views-mlse_slice views-mlse_cluster handoff \
   synth-mlse_cluster floorplan-mlse_cluster place-mlse_cluster synth-mlse_slice-engines1 \
   clock-mlse_slice clock-mlse_cluster
 
 synth: synth-mlse_slice synth-mlse_cluster
 floorplan: floorplan-mlse_slice floorplan-mlse_cluster
 place: place-mlse_slice place-mlse_cluster
-views: views-mlse_slice
+views: views-mlse_slice views-mlse_cluster
 check-floorplan: check-floorplan-mlse_slice check-floorplan-mlse_cluster
 
 synth-mlse_slice: $(SLICE)/synth.v
 floorplan-mlse_slice: $(SLICE)/2_floorplan.odb
 place-mlse_slice: $(SLICE)/3_place.odb
 views-mlse_slice: $(SLICE_VIEWS)
+views-mlse_cluster: $(CLUSTER_VIEWS)
 synth-mlse_cluster: $(CLUSTER)/synth.v
 floorplan-mlse_cluster: $(CLUSTER)/2_floorplan.odb
 place-mlse_cluster: $(CLUSTER)/3_place.odb
@@ -41,7 +43,8 @@ flow-force:
 # stamps and databases are kept, though make sees them as intermediate
 .PRECIOUS: $(BUILD_ROOT)/%/synth.sum $(BUILD_ROOT)/%/floorplan.sum $(BUILD_ROOT)/%/place.sum \
   $(BUILD_ROOT)/%/clock.sum $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/%/2_floorplan.odb $(BUILD_ROOT)/%/3_place.odb \
-  $(BUILD_ROOT)/%/4_cts.odb
+  $(BUILD_ROOT)/%/4_cts.odb $(BUILD_ROOT)/%/groute.sum $(BUILD_ROOT)/%/route.sum $(BUILD_ROOT)/%/final.sum \
+  $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb
 
 define flow_stamp
 	@mkdir -p $(dir $@)
@@ -99,13 +102,39 @@ $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/place.sum
 
 # slice views for the top: the abstract, and one timing model a corner,
 # each written in a session of its own
-$(SLICE)/views.sum: $(SLICE)/3_place.odb flow-force
-	$(call flow_stamp,$(SLICE)/place.sum $(FLOW_OPENROAD) flow/stages/views.tcl constraints/mlse_slice.func.sdc)
+$(SLICE)/views.sum: $(SLICE)/6_final.odb flow-force
+	$(call flow_stamp,$(SLICE)/final.sum $(FLOW_OPENROAD) flow/stages/views.tcl constraints/mlse_slice.func.sdc)
 
 $(SLICE)/views/mlse_slice_%.lib: $(SLICE)/views.sum
 	$(call flow_run,mlse_slice,views_$*,CORNER=$*,$(call openroad_stage,views))
 
 $(SLICE)/views/mlse_slice.lef: $(SLICE)/views/mlse_slice_slow.lib
+
+# the cluster's own views, for the chip
+CLUSTER_VIEWS := $(CLUSTER)/views/mlse_cluster.lef $(CLUSTER)/views/mlse_cluster_slow.lib \
+  $(CLUSTER)/views/mlse_cluster_typical.lib $(CLUSTER)/views/mlse_cluster_fast.lib
+
+$(CLUSTER)/views.sum: $(CLUSTER)/6_final.odb flow-force
+	$(call flow_stamp,$(CLUSTER)/final.sum $(FLOW_OPENROAD) flow/stages/views.tcl constraints/mlse_cluster.func.sdc)
+
+$(CLUSTER)/views/mlse_cluster_%.lib: $(CLUSTER)/views.sum
+	$(call flow_run,mlse_cluster,views_$*,CORNER=$*,$(call openroad_stage,views))
+
+$(CLUSTER)/views/mlse_cluster.lef: $(CLUSTER)/views/mlse_cluster_slow.lib
+
+# hand-off: GDS, abstract, Liberty by corner, netlist, SPEF and SDC of each level
+HANDOFF := $(BUILD_ROOT)/handoff
+
+handoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(CLUSTER)/6_final.gds $(CLUSTER_VIEWS)
+	@mkdir -p $(HANDOFF)
+	for level in mlse_slice mlse_cluster; do \
+	  cp $(BUILD_ROOT)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD_ROOT)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD_ROOT)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD_ROOT)/$$level/views/$$level.lef $(BUILD_ROOT)/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	@ls -l $(HANDOFF)
 
 # continuous integration: the slice through global placement, failing on an
 # unconstrained endpoint, an sdc name that matches nothing, an illegal macro
@@ -128,8 +157,8 @@ $(BUILD_ROOT)/%/3_place.png: $(BUILD_ROOT)/%/3_place.odb flow/stages/image.tcl
 
 # clock tree, with setup and hold repair against the propagated clocks
 $(BUILD_ROOT)/%/clock.sum: $(BUILD_ROOT)/%/3_place.odb flow-force
-	$(call flow_stamp,$(BUILD_ROOT)/$*/place.sum $(FLOW_OPENROAD) flow/stages/clock.tcl flow/$*/clock.tcl \
-	  constraints/$*.func.sdc)
+	$(call flow_stamp,$(BUILD_ROOT)/$*/place.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/clock.tcl \
+	  flow/$*/clock.tcl constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/clock.sum
 	$(call flow_run,$*,clock,,$(call openroad_stage,clock))
@@ -140,3 +169,50 @@ clock-mlse_cluster: $(CLUSTER)/4_cts.odb
 # trial global route of a placed level, for its congestion
 congestion-%: $(BUILD_ROOT)/%/3_place.odb
 	$(call flow_run,$*,congestion,,$(call openroad_stage,congestion))
+
+# global route with repair and fill, then detailed route
+$(BUILD_ROOT)/%/groute.sum: $(BUILD_ROOT)/%/4_cts.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/clock.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/groute.tcl \
+	  flow/$*/clock.tcl constraints/$*.func.sdc)
+
+$(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/groute.sum
+	$(call flow_run,$*,groute,,$(call openroad_stage,groute))
+
+$(BUILD_ROOT)/%/route.sum: $(BUILD_ROOT)/%/5_1_grt.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/groute.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/route.tcl)
+
+$(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
+	$(call flow_run,$*,route,,$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/route.tcl)
+
+# final database, netlist and DEF, then the GDS streamed by the flow's
+# klayout script with the kit's cells (and the slice's GDS at the top)
+$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
+
+$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/final.sum
+	$(call flow_run,$*,final,,$(call openroad_stage,final))
+
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+STREAM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_ROOT)/$*/klayout.lyt --reference-dir $(BUILD_ROOT)/$* \
+	  --lef-files $(STREAM_LEFS) $(if $(filter mlse_cluster,$*),$(SLICE)/views/mlse_slice.lef)
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD_ROOT)/$*/6_final.def \
+	  -rd in_files="$(STREAM_GDS) $(if $(filter mlse_cluster,$*),$(SLICE)/6_final.gds)" -rd seal_file="" \
+	  -rd out_file=$(BUILD_ROOT)/$*/6_final.part.gds -rd tech_file=$(BUILD_ROOT)/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_ROOT)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD_ROOT)/$*/logs/gds.log; exit 1; }
+	mv $(BUILD_ROOT)/$*/6_final.part.gds $@
+
+.PHONY: route-mlse_slice route-mlse_cluster final-mlse_slice final-mlse_cluster
+groute-%: $(BUILD_ROOT)/%/5_1_grt.odb ;
+route-mlse_slice: $(SLICE)/5_route.odb
+route-mlse_cluster: $(CLUSTER)/5_route.odb
+final-mlse_slice: $(SLICE)/6_final.gds
+final-mlse_cluster: $(CLUSTER)/6_final.gds

@@ -25,21 +25,29 @@ module mlse_cluster (
 
   // resets and strip clock
   logic core_rst_n;
+  logic centre_rst_n;
   logic reg_rst_n;
   logic slice_rst_n;
   logic ready;
+  logic reset_scan_out;
   logic clk_strip;
 
   reset_control u_reset_control (
-    .clk_core    (clk_core),
-    .clk_reg     (clk_reg),
-    .rst_core_n  (rst_core_n),
-    .rst_reg_n   (rst_reg_n),
-    .test_mode   (test_mode),
-    .core_rst_n  (core_rst_n),
-    .reg_rst_n   (reg_rst_n),
-    .slice_rst_n (slice_rst_n),
-    .ready       (ready)
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .core_scan_in  (scan_in[0]),
+    .reg_scan_in   (scan_in[16]),
+    .core_scan_out (reset_scan_out),
+    .reg_scan_out  (scan_out[16]),
+    .core_rst_n    (core_rst_n),
+    .centre_rst_n  (centre_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .slice_rst_n   (slice_rst_n),
+    .ready         (ready)
   );
 
   logic         input_busy;
@@ -66,7 +74,7 @@ module mlse_cluster (
 
   input_stage u_input_stage (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (centre_rst_n),
     .sym_valid    (sym_valid),
     .sym_marker   (sym_marker),
     .sym_data     (sym_data),
@@ -93,7 +101,7 @@ module mlse_cluster (
 
   sequencer u_sequencer (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (centre_rst_n),
     .ready        (ready),
     .hold         (bist_busy),
     .word_valid   (early_valid),
@@ -314,7 +322,7 @@ module mlse_cluster (
 
   output_stage u_output_stage (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (centre_rst_n),
     .west_dec_valid  (arm_dec_valid[0]),
     .west_dec_data   (arm_dec_data[0]),
     .west_err_valid  (arm_err_valid[0]),
@@ -340,7 +348,7 @@ module mlse_cluster (
 
   lms u_lms (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (centre_rst_n),
     .err_valid        (out_err_valid),
     .err_data         (out_err_data),
     .lms_enable       (lms_enable),
@@ -435,7 +443,13 @@ module mlse_cluster (
     .fail_flags    (bist_fail_flags)
   );
 
-  // slices, each core chain input feeding one chain of slice k and one of slice k + 4
+  // core chain 4p + k runs through chain k of slice 2p, then of slice
+  // 2p + 1, then through top flops that the flow stitches on; chain 0
+  // starts in the core reset synchronizer
+  logic [15:0] chain_in;
+
+  assign chain_in = {scan_in[15:1], reset_scan_out};
+
   mlse_slice u_slice0 (
     .clk_core    (clk_strip),
     .rst_core_n  (slice_reset_n[0]),
@@ -458,7 +472,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (chain_in[3:0]),
     .scan_out    (slice_scan_out[0])
   );
 
@@ -484,7 +498,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (slice_scan_out[0]),
     .scan_out    (slice_scan_out[1])
   );
 
@@ -510,7 +524,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (chain_in[7:4]),
     .scan_out    (slice_scan_out[2])
   );
 
@@ -536,7 +550,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (slice_scan_out[2]),
     .scan_out    (slice_scan_out[3])
   );
 
@@ -562,7 +576,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (chain_in[11:8]),
     .scan_out    (slice_scan_out[4])
   );
 
@@ -588,7 +602,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[5]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (slice_scan_out[4]),
     .scan_out    (slice_scan_out[5])
   );
 
@@ -614,7 +628,7 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (chain_in[15:12]),
     .scan_out    (slice_scan_out[6])
   );
 
@@ -640,11 +654,10 @@ module mlse_cluster (
     .bist_fail   (slice_bist_fail[7]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (slice_scan_out[6]),
     .scan_out    (slice_scan_out[7])
   );
 
-  // chains are stitched in the flow
-  assign scan_out = 17'd0;
+  assign scan_out[15:0] = {slice_scan_out[7], slice_scan_out[5], slice_scan_out[3], slice_scan_out[1]};
 
 endmodule

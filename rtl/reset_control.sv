@@ -4,7 +4,13 @@ module reset_control (
   input  logic rst_core_n,
   input  logic rst_reg_n,
   input  logic test_mode,
+  input  logic scan_en,
+  input  logic core_scan_in,
+  input  logic reg_scan_in,
+  output logic core_scan_out,
+  output logic reg_scan_out,
   output logic core_rst_n,
+  output logic centre_rst_n,
   output logic reg_rst_n,
   output logic slice_rst_n,
   output logic ready
@@ -16,6 +22,9 @@ module reset_control (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (core_scan_in),
+    .scan_out    (core_scan_out),
     .rst_n       (core_rst_n)
   );
 
@@ -23,8 +32,17 @@ module reset_control (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (reg_scan_in),
+    .scan_out    (reg_scan_out),
     .rst_n       (reg_rst_n)
   );
+
+  // the units at the centre of the strip take the core reset one cycle
+  // later, through a register that stands between the west block and them
+  always_ff @(posedge clk_core) begin
+    centre_rst_n <= core_rst_n;
+  end
 
   // slice reset pipeline, two registers here and one in each broadcast stage
   logic slice_first_n;

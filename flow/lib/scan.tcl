@@ -95,8 +95,14 @@ proc scan_stitch {clock_port chains {first 0}} {
       set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
     }
 
+    # where the rtl already drives the chain's output (through the slices
+    # or a reset synchronizer), the top's flops continue from there
     set port [expr {$first + $chain}]
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set arriving [scan_arriving $block "scan_out\[$port\]"]
+    if {$arriving ne "NULL"} {
+      set previous $arriving
+    }
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -104,6 +110,18 @@ proc scan_stitch {clock_port chains {first 0}} {
     scan_connect_out $block "scan_out\[$port\]" $previous
     puts "scan: chain $port on $clock_port has [llength $ordered] flops"
   }
+}
+
+# the net on a scan output when a cell other than a tie drives it
+proc scan_arriving {block port_name} {
+  set net [[$block findBTerm $port_name] getNet]
+  if {$net eq "NULL"} { return "NULL" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  return "NULL"
 }
 
 # the rtl ties each scan output low: drop the tie and hang the port on the chain

@@ -36,3 +36,8 @@ set pin_sides {
   south {dec_*}
   west {clk_* rst_* reg_* bist_* scan_* test_mode}
 }
+
+# routing: signals from M2, the clock from M4, both up to M7
+set route_layers {M2 M7}
+set clock_route_layers {M4 M7}
+set route_adjustment 0.25

@@ -28,3 +28,9 @@ set pin_sides {
   south {dec_* err_*}
   west {rst_core_n bist_* scan_* test_mode}
 }
+
+# routing: signals from M2, the clock from M4, both up to M6; the global
+# router keeps a quarter of each layer's tracks free for the detailed router
+set route_layers {M2 M6}
+set clock_route_layers {M4 M6}
+set route_adjustment 0.25

@@ -1,22 +1,31 @@
 source flow/lib/common.tcl
+source flow/lib/corners.tcl
 
-load_stage $out_dir/3_place.odb
+load_corners $out_dir/3_place.odb
 estimate_parasitics -placement
 source flow/$level/clock.tcl
+build_clock_tree
 
-# port budgets now count from the tree's mean arrival
-set ::clock_tree_built 1
+# port budgets now count from the tree's mean arrival, so the constraints
+# are read again with the clocks propagated
 read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_stage 4_1_tree
+report_corners 4_1_tree
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 report_stage 4_cts
+report_corners 4_cts
 report_paths 4_cts
-report_clock_skew > $out_dir/reports/4_cts.skew.rpt
+report_hold_paths 4_cts
+report_clock_skew -setup > $out_dir/reports/4_cts.skew.rpt
+report_clock_skew -hold >> $out_dir/reports/4_cts.skew.rpt
+report_clock_latency >> $out_dir/reports/4_cts.skew.rpt
 save_stage 4_cts

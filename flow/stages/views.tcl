@@ -2,14 +2,18 @@ source flow/lib/common.tcl
 
 # one corner a session, so that each view gets its own corner's delays
 set corner $::env(CORNER)
+set source_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 read_timing $corner
-read_db $out_dir/3_place.odb
+read_db $out_dir/$source_stage.odb
 
 # the views are written without the driving cells, which write_timing_model
 # would otherwise count into every arc, the clock's included
 file mkdir $out_dir/views
 set source [open constraints/$level.func.sdc]
 set derived [open $out_dir/views/$level.$corner.sdc w]
+if {$source_stage eq "6_final"} {
+  puts $derived "set ::clock_tree_built 1"
+}
 foreach line [split [read $source] "\n"] {
   if {![string match set_driving_cell* $line]} { puts $derived $line }
 }
@@ -17,7 +21,12 @@ close $source
 close $derived
 read_sdc $out_dir/views/$level.$corner.sdc
 set_parasitics
-estimate_parasitics -placement
+if {$source_stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/views/${design}_$corner.lib
 if {$corner eq "slow"} {
