@@ -1,4 +1,4 @@
-include = "signoff/mlse_cluster.limits.toml"
+include = ["signoff/mlse_cluster.limits.toml", "signoff/mlse_cluster.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -11,7 +11,7 @@ read_db $out_dir/$source_stage.odb
 file mkdir $out_dir/views
 set source [open constraints/$level.func.sdc]
 set derived [open $out_dir/views/$level.$corner.sdc w]
-if {$source_stage eq "6_final"} {
+if {$source_stage ne "3_place"} {
   puts $derived "set ::clock_tree_built 1"
 }
 foreach line [split [read $source] "\n"] {
