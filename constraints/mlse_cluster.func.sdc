@@ -67,19 +67,21 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[16]}]
 # the chain inputs of the slices are cut for this mode only
 set_false_path -to [get_pins {u_slice*/scan_in*}]
 
+# the same holds for the chains leaving the slices, which the flow stitches
+# to top flops wherever they lie
+set_false_path -from [get_pins {u_slice*/scan_out*}]
+
 # resets are asserted asynchronously and released through the two-stage
 # reset synchronizers, so their paths are bounded to one core cycle and
 # have no hold check
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
-# register port crossings, bounded to one core cycle both ways; the
-# request, acknowledge and bist flags enter first synchronizer stages,
-# which lose their hold check, while the held address, data and read
-# value keep theirs
+# register port crossings, bounded to one core cycle both ways, with no
+# hold check: the clocks are asynchronous, the request, acknowledge and bist
+# flags enter first synchronizer stages, and the address, data and read
+# value are held by the handshake while those levels cross
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set core_first_stages [get_pins {u_register_file.u_request_sync.stage?0?*/D u_bist_control.u_start_sync.stage?0?*/D}]
-set reg_first_stages [get_pins {u_register_port.u_served_sync.stage?0?*/D u_register_port.u_bist_sync.stage?0?*/D u_register_port.u_bist_sync.stage?1?*/D}]
-set_false_path -hold -from [get_clocks clk_reg] -to $core_first_stages
-set_false_path -hold -from [get_clocks clk_core] -to $reg_first_stages
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

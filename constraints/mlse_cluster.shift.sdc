@@ -45,11 +45,9 @@ set reg_outputs [get_ports {reg_ack reg_rdata* bist_done bist_fail scan_out[16]}
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
-# register port crossings, bounded as in functional mode; chains never
-# cross between the clocks, so only the synchronized paths lose hold
+# register port crossings, bounded and without hold checks as in
+# functional mode; chains never cross between the clocks
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set core_first_stages [get_pins {u_register_file.u_request_sync.stage?0?*/D u_bist_control.u_start_sync.stage?0?*/D}]
-set reg_first_stages [get_pins {u_register_port.u_served_sync.stage?0?*/D u_register_port.u_bist_sync.stage?0?*/D u_register_port.u_bist_sync.stage?1?*/D}]
-set_false_path -hold -from [get_clocks clk_reg] -to $core_first_stages
-set_false_path -hold -from [get_clocks clk_core] -to $reg_first_stages
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

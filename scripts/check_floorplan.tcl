@@ -211,6 +211,99 @@ if {$level eq "mlse_cluster"} {
   record "grid straps on M5 and M6, nothing above M6" [expr {"M5" in $supply_layers && "M6" in $supply_layers && ![llength $above]}] $supply_layers
 }
 
+# scan chains, walked back from each scan_out port to its scan_in port
+# through scan flops, buffers and inverters, the reset synchronizers'
+# multiplexers and the slices' own chains
+source flow/lib/scan.tcl
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# the input of a multiplexer or gate that is not the scan enable, found
+# back through the enable's buffers
+proc from_enable {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {$net eq $::scan_enable_net} { return 1 }
+    set driver [chain_driver $net]
+    if {$driver eq ""} { return 0 }
+    set inputs [lmap iterm [[$driver getInst] getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+set on_chains 0
+set chain_count 0
+foreach {clock chains first} $scan_chains {
+  for {set port $first} {$port < $first + $chains} {incr port} {
+    incr chain_count
+    set net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    set flops 0
+    set clocks {}
+    set slices {}
+    set last ""
+    set reached 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$port\]"} {
+        set reached 1
+        break
+      }
+      set driver [chain_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        regexp {\[(\d+)\]} [[$driver getMTerm] getName] -> bit
+        lappend slices "[$inst getName]:$bit"
+        set net [[$inst findITerm "scan_in\[$bit\]"] getNet]
+        continue
+      }
+      if {[string match SDFH* $master] || [string match DFFASRHQN* $master]} {
+        incr flops
+        if {$last eq ""} { set last [$inst getName] }
+        dict set clocks [clock_source $inst] 1
+        set net [[$inst findITerm [expr {[string match SDFH* $master] ? "SI" : "D"}]] getNet]
+        continue
+      }
+      set inputs [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![from_enable [$iterm getNet]] ? [$iterm getNet] : [continue]}
+      }]
+      if {[llength $inputs] != 1} break
+      set net [lindex $inputs 0]
+    }
+    incr on_chains $flops
+    set figure "$flops flops, [llength $slices] slice chains [join $slices { }], clocks [dict keys $clocks]"
+    record "chain $port runs from scan_in\[$port\] to scan_out\[$port\]" $reached $figure
+    record "chain $port stays on $clock" [expr {[dict keys $clocks] eq [list $clock]}] [dict keys $clocks]
+    record "chain $port does not end on a synchronizer's first stage" \
+      [expr {![string match {*_sync.stage\[0\]*} [string map {\\ {}} $last]]}] $last
+    if {$level eq "mlse_cluster" && $clock eq "clk_core"} {
+      set pair [expr {$port / 4}]
+      set bit [expr {$port % 4}]
+      set expected [list u_slice[expr {2 * $pair + 1}]:$bit u_slice[expr {2 * $pair}]:$bit]
+      record "chain $port threads $expected" [expr {$slices eq $expected}] $slices
+    }
+  }
+}
+set scan_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] || [string match DFFASRHQN* $master]} { incr scan_flops }
+}
+record "every flop on a chain" [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops"
+set plain_flops [llength [lmap inst $cells {
+  expr {[string match DFF* [[$inst getMaster] getName]] && ![string match DFFASRHQN* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+record "no flop without a scan path" [expr {$plain_flops == 0}] "$plain_flops plain flops"
+
 foreach result $results {
   lassign $result verdict item figure
   puts [format "%-4s %-60s %s" $verdict $item $figure]

@@ -90,9 +90,15 @@ proc scan_stitch {clock_port chains {first 0}} {
       lappend ordered [lindex $loop $index]
     }
 
-    # a chain must not end on a synchronizer's first stage
-    if {[llength $ordered] > 1 && [string match {*_sync.stage?0?*} [[lindex $ordered end] getName]]} {
-      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+    # a chain must not end on a synchronizer's first stage, so the last flop
+    # that is none moves to the end (the database escapes name brackets)
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+      set name [string map {\\ {}} [[lindex $ordered $index] getName]]
+      if {![string match {*_sync.stage\[0\]*} $name]} break
+    }
+    if {$index >= 0 && $index < [llength $ordered] - 1} {
+      set moved [lindex $ordered $index]
+      set ordered [linsert [lreplace $ordered $index $index] end $moved]
     }
 
     # where the rtl already drives the chain's output (through the slices

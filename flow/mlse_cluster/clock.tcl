@@ -1,11 +1,170 @@
 # hold margin for the repairs after the tree
 set hold_margin 5
 
-# clk_core enters at the middle of the west edge and runs along the north
-# stripe; the slices are balanced by the insertion delay of their views
+# clk_core enters at the middle of the west edge, and one trunk carries it
+# along the north stripe to the centre of the strip. There the strip gate
+# splits it into a gated and a free branch, each a one-sided H-tree to a tap
+# over the middle of every slice, so that all taps have the same wire and
+# buffer depth. The gate stands at the centre, beside the sequencer that
+# drives its enable, because the trunk alone takes about half a cycle and an
+# enable path from the centre back to the west edge would span more than
+# one. The tree builder then makes the local tree of each tap, balanced
+# against the slice's own insertion delay, down the channels to the south
+# stripe.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_spacing 120.0
+set gated_trunk_y 126.0
+set free_trunk_y 114.0
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# one trunk buffer at x, y (um) on input_net; returns its output net
+proc trunk_cell {name x y input_net} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [trunk_net ${name}_clk]
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# repeaters from x0 to x1 along y, the last one at x1
+proc trunk_run {name input_net x0 x1 y} {
+  set count [expr {max(1, int(ceil(abs($x1 - $x0) / $::trunk_spacing)))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set net [trunk_cell ${name}_$step [expr {$x0 + ($x1 - $x0) * $step / double($count)}] $y $net]
+  }
+  return $net
+}
+
+# one-sided H-tree from x over the taps in the list, with no branch towards
+# taps that have no sinks; returns {x net} pairs
+proc trunk_tree {name input_net x y taps wanted} {
+  if {[llength $taps] == 1} {
+    return [list [list [lindex $taps 0] [trunk_run ${name}_tap $input_net $x [lindex $taps 0] $y]]]
+  }
+  set half [expr {[llength $taps] / 2}]
+  set leaves {}
+  foreach side [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] suffix {w e} {
+    set needed 0
+    foreach tap $side {
+      if {$tap in $wanted} { set needed 1 }
+    }
+    if {!$needed} continue
+    set middle [expr {([lindex $side 0] + [lindex $side end]) / 2.0}]
+    set net [trunk_run $name$suffix $input_net $x $middle $y]
+    lappend leaves {*}[trunk_tree $name$suffix $net $middle $y $side $wanted]
+  }
+  return $leaves
+}
+
+# the clock sinks of a net: register and macro clock pins, the strip gate
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+proc nearest_tap {iterm taps} {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best 0
+  for {set index 1} {$index < [llength $taps]} {incr index} {
+    if {abs([lindex $taps $index] - $x) < abs([lindex $taps $best] - $x)} { set best $index }
+  }
+  return $best
+}
+
 proc build_clock_tree {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set ::trunk_cells {}
+
+  # taps over the middle of each slice, west to east
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mlse_slice"} continue
+    set box [$inst getBBox]
+    lappend taps [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  }
+  set taps [lsort -real $taps]
+  set centre [expr {([lindex $taps 0] + [lindex $taps end]) / 2.0}]
+
+  # the strip gate at the centre, on the trunk's end
+  set port_net [[$block findBTerm clk_core] getNet]
+  set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+  set gate [$block findInst u_clock_control.u_strip_gate.u_icg]
+  set gated_net [[$gate findITerm GCLK] getNet]
+
+  # sinks by tap; the free branch leaves out taps without sinks
+  set gated_sinks [clock_sinks $gated_net]
+  set free_sinks {}
+  foreach iterm [clock_sinks $port_net] {
+    if {[$iterm getInst] ne $gate} { lappend free_sinks $iterm }
+  }
+  foreach sinks [list $gated_sinks $free_sinks] kind {gated free} {
+    set by_tap($kind) [lrepeat [llength $taps] {}]
+    foreach iterm $sinks {
+      set index [nearest_tap $iterm $taps]
+      lset by_tap($kind) $index [concat [lindex $by_tap($kind) $index] [list $iterm]]
+    }
+  }
+  foreach iterm [concat $gated_sinks $free_sinks] {
+    $iterm disconnect
+  }
+
+  # trunk from the pin to the centre, then the gate, and two buffers on the
+  # free branch for the gate's delay
+  set trunk [trunk_cell trunk_root 2.0 $pin_y $port_net]
+  set trunk [trunk_run trunk_rise $trunk 2.0 2.0 $::gated_trunk_y]
+  set trunk [trunk_run trunk $trunk 2.0 $centre $::gated_trunk_y]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $trunk
+  $gate setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round($::gated_trunk_y * $micron)}]
+  set gated_start [trunk_cell trunk_gated_root [expr {$centre + 4.0}] $::gated_trunk_y $gated_net]
+  set free_start [trunk_cell trunk_free_root_0 [expr {$centre + 2.0}] $::free_trunk_y $trunk]
+  set free_start [trunk_cell trunk_free_root_1 [expr {$centre + 4.0}] $::free_trunk_y $free_start]
+
+  set leaf_nets {}
+  foreach kind {gated free} start [list $gated_start $free_start] y [list $::gated_trunk_y $::free_trunk_y] {
+    set used {}
+    foreach tap $taps sinks $by_tap($kind) {
+      if {[llength $sinks]} { lappend used $tap }
+    }
+    foreach leaf [trunk_tree trunk_$kind $start $centre $y $taps $used] {
+      lassign $leaf tap net
+      set sinks [lindex $by_tap($kind) [lsearch -real $taps $tap]]
+      foreach iterm $sinks {
+        $iterm connect $net
+      }
+      lappend leaf_nets [$net getName]
+      puts [format "clock: %s tap at %.1f um with %d sinks" $kind $tap [llength $sinks]]
+    }
+  }
+
+  # repair and timing leave the trunk alone
+  foreach inst $::trunk_cells {
+    set_dont_touch [$inst getName]
+  }
+  puts "clock: [llength $::trunk_cells] trunk buffers"
+  global_connect
+
+  # local trees under each tap, balanced against the slices' views, and the
+  # register port's small tree
   set_wire_rc -clock -layer M5
-  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  clock_tree_synthesis -clk_nets [concat $leaf_nets clk_reg] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels
+    -sink_clustering_enable
 }

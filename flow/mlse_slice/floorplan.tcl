@@ -50,21 +50,24 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# pins on M6: the clock at the middle of the north edge with the strobes
-# beside it, polarization X over engine 0 and Y over engine 1, decisions
-# below their engines on the south edge, control and test on the west edge
+# pins: the clock at the middle of the north edge with the strobes beside
+# it, polarization X over engine 0 and Y over engine 1, decisions below
+# their engines on the south edge, control and test on the west edge; the
+# north and south pins are on M5, which crosses those edges, so that each
+# sits on a track that the router reaches, and the west pins on M6
+set edge_pin_layer M5
 source flow/lib/pins.tcl
 set middle [expr {$die_width / 2.0}]
-pin_row clk_core $pin_layer north $middle $middle
-pin_row [ports_matching {sym_valid sym_marker seq_capture seq_first}] $pin_layer north [expr {$middle - 2.4}] [expr {$middle - 0.6}]
-pin_row [ports_matching {seq_block seq_cancel seq_close seq_slot}] $pin_layer north [expr {$middle + 0.6}] [expr {$middle + 2.4}]
+pin_row clk_core $edge_pin_layer north $middle $middle
+pin_row [ports_matching {sym_valid sym_marker seq_capture seq_first}] $edge_pin_layer north [expr {$middle - 2.4}] [expr {$middle - 0.6}]
+pin_row [ports_matching {seq_block seq_cancel seq_close seq_slot}] $edge_pin_layer north [expr {$middle + 0.6}] [expr {$middle + 2.4}]
 set x_pins [concat [bus_bits sym_data 0 71] [bus_bits coef_data 0 47]]
 set y_pins [concat [bus_bits sym_data 72 143] [bus_bits coef_data 48 95]]
-pin_row $x_pins $pin_layer north 4.0 [expr {$middle - 4.0}]
-pin_row $y_pins $pin_layer north [expr {$middle + 4.0}] [expr {$die_width - 4.0}]
-pin_row [bus_bits dec_data 0 23] $pin_layer south 20.0 [expr {$middle - 6.0}]
-pin_row [ports_matching {dec_valid err_valid err_data*}] $pin_layer south [expr {$middle - 4.0}] [expr {$middle + 4.0}]
-pin_row [bus_bits dec_data 24 47] $pin_layer south [expr {$middle + 6.0}] [expr {$die_width - 20.0}]
+pin_row $x_pins $edge_pin_layer north 4.0 [expr {$middle - 4.0}]
+pin_row $y_pins $edge_pin_layer north [expr {$middle + 4.0}] [expr {$die_width - 4.0}]
+pin_row [bus_bits dec_data 0 23] $edge_pin_layer south 20.0 [expr {$middle - 6.0}]
+pin_row [ports_matching {dec_valid err_valid err_data*}] $edge_pin_layer south [expr {$middle - 4.0}] [expr {$middle + 4.0}]
+pin_row [bus_bits dec_data 24 47] $edge_pin_layer south [expr {$middle + 6.0}] [expr {$die_width - 20.0}]
 pin_row [ports_matching {rst_core_n test_mode scan_en scan_in* scan_out* bist_*}] $pin_layer west 36.0 56.0
 
 # supplies
