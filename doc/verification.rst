@@ -93,13 +93,17 @@ every run.
      - Traffic that stops after word 7 of a block (R3).
    * - ``gap_single``
      - A single block after a gap, and a block of full-scale symbols between
-       invalid words with random contents (R1).
+       invalid words with random contents (R1). Then, after a core reset,
+       the ``overlap`` case, in which the leading and trailing overlap
+       reach the delivered decisions.
    * - ``lms``
      - LMS from detuned taps at gain 2, with block pairs either side of the
        tap-timing limit.
    * - ``lms_step``
      - Isolated blocks at gain 0 from detuned taps, so that every block's
-       error words move the taps of the next.
+       error words move the taps of the next. The last block's Y error has
+       one sign throughout, so the Y error words show in the final taps to
+       a few LSB.
    * - ``markers``
      - Early, late and missing markers in mid-traffic.
    * - ``regport``
@@ -123,6 +127,30 @@ every run.
 The SRAM model takes ``+sram_fault=PART,...`` and gives the instance whose
 path contains every part a stuck-at-1 cell at word 37, bit 41. No other run
 uses it.
+
+Mutants
+-------
+
+signoff draws its mutants at each level and counts one as caught when a run
+fails or hangs. The slice's draw is fixed by its frozen RTL. Most survivors
+of the first draws were faults whose effect the 16 overlap symbols absorb,
+because the trellis forgets index 0 within a few steps and the traceback
+settles within a few steps of index 127. The ``overlap`` case removes that
+forgetting. With zero symbols and a tail of -1, every state's best
+predecessor is itself at a branch metric of zero, while any other
+predecessor costs at least 24^2 = 576 (50 and 362 on X, whose tail is
+-1 + j/8). The path metrics set at index 0 then reach index 16 nearly
+unchanged, and the best state at index 127 is the state at index 111. A
+fault that changes r(-1), r(0) or r(127), or the tail or metric of one
+point, then changes delivered decisions. The ``lms_step``
+case makes a fault in the error sums show in the taps, which otherwise
+hide the low eight bits of each error word.
+
+The remaining survivors change no port in any stimulus that the sequencer
+can produce, or change only power: SRAM enables in active or idle cycles,
+the strip gate held open, a half selector whose two values are symmetric,
+a redundant address load, and a register access repeated inside its own
+handshake. The run record Mutants lists each one with its reason.
 
 Not covered by the testbench
 ----------------------------

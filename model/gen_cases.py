@@ -56,6 +56,9 @@ class Traffic:
             lanes = [[(self.full_scale_value(), self.full_scale_value()) for _ in range(6)] for _ in range(2)]
             self.stimulus.append((1, int(w == 0), pack_word(*lanes)))
 
+    def symbols(self, x_lanes, y_lanes, marker=False):
+        self.stimulus.append((1, int(marker), pack_word(x_lanes, y_lanes)))
+
     def idle(self, cycles, junk=False):
         # invalid cycles can carry anything, including a marker bit
         for _ in range(cycles):
@@ -167,9 +170,17 @@ def lms_step():
     traffic = Traffic(8)
     # isolated blocks, each one updating the taps before the next loads
     # them, so that every slice's error words move the final taps
-    for _ in range(12):
+    for b in range(12):
         traffic.idle(200)
-        traffic.block()
+        if b < 11:
+            traffic.block()
+            continue
+        # the last block holds Y beyond the outer points with Q even, so the
+        # Y error has one sign throughout and a slip of a sample bit in the
+        # error sums moves the taps by whole steps
+        for w in range(BLOCK_WORDS):
+            x_lanes = [traffic.lines[0].next()[1] for _ in range(6)]
+            traffic.symbols(x_lanes, [(30, 30)] * 6, w == 0)
     traffic.idle(40)
     return traffic, control_word(True, 0), tap_words(DETUNED[0]) + tap_words(DETUNED[1])
 
@@ -191,6 +202,49 @@ def markers():
         else:
             traffic.block()
     return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
+# With a tail of -1 and zero symbols every state is its own best
+# predecessor, so the trellis keeps r(-1) and r(127) across the overlap
+# instead of absorbing them. The X tail is turned by j/8 so that the tails of
+# the outer points fall on half steps and their rounding counts.
+MEMORY_TAPS = [64, 0, 127, 0, -64, 0]
+MEMORY_TAPS_X = [64, 0, 127, 0, -64, 8]
+
+
+def memory_lanes(rng, word):
+    def value():
+        return rng.choice((-1, 1)) * rng.randrange(8, 32)
+
+    lanes = [(0, 0)] * 6
+    if word == 2:
+        lanes[3] = (value(), value())
+    elif word == 13:
+        lanes[1] = (value(), value())
+    elif 3 <= word <= 12:
+        lanes = [(rng.randrange(-32, 32), rng.randrange(-32, 32)) for _ in range(6)]
+    return lanes
+
+
+def memory_block(traffic, words=16, marker=True, idle_after=None):
+    for w in range(words):
+        traffic.symbols(memory_lanes(traffic.junk, w), memory_lanes(traffic.junk, w), marker and w == 0)
+        if w == idle_after:
+            traffic.idle(1)
+
+
+def overlap():
+    traffic = Traffic(10)
+    for _ in range(10):
+        memory_block(traffic)
+    # a late marker at word 17 cancels the next slice's guessed capture in
+    # the cycle that starts new traffic there
+    memory_block(traffic, words=17)
+    for b in range(13):
+        # one invalid cycle puts each slice's next block 129 cycles after its last
+        memory_block(traffic, idle_after=7 if b == 3 else None)
+    traffic.idle(40)
+    return traffic, control_word(False, 6), tap_words(MEMORY_TAPS_X) + tap_words(MEMORY_TAPS)
 
 
 def tap_race():
@@ -224,6 +278,7 @@ CASES = {
     "markers": markers,
     "lms_step": lms_step,
     "tap_race": tap_race,
+    "overlap": overlap,
 }
 
 CHECKS = {
@@ -240,8 +295,9 @@ def main():
         if name in CHECKS:
             CHECKS[name](result, registers)
         errors, count = symbol_errors(traffic, result)
+        rate = f"{errors / count:.4f}" if count else "  none"
         print(f"{name:15s} {len(traffic.stimulus):5d} cycles {result.blocks:3d} blocks "
-              f"{len(result.outputs):5d} words  SER {errors / count:.4f}  "
+              f"{len(result.outputs):5d} words  SER {rate}  "
               f"MARKER_ERRORS {result.marker_errors:08x}  taps {' '.join(f'{t:04x}' for t in result.registers)}")
     print(f"{time.time() - begin:.1f} s")
 

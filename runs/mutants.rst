@@ -1,71 +1,210 @@
 Mutants
 =======
 
-``signoff run --only mutants`` was run at both levels on the 12-run bench
-(the slice tested where it stands in the cluster). The draw changes with the
-RTL's text, so the figures below are from several runs on the RTL of the same
-day.
+``signoff run --only mutants -j 4`` was run at both levels on the 12-run
+bench, before and after the changes below. The slice is tested where it
+stands in the cluster, as ``dut.u_slice3``. The slice's draw is fixed by its
+frozen RTL. The cluster's draw is that of the RTL of commit 5c1039b (reset
+control, reset synchronizers and chains), so its survivors differ from the
+earlier draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Before
+     - After
+     - Bar
+   * - ``mlse_slice``, all modules
+     - 25 of 30 (83 %)
+     - 30 of 30 (100 %)
+     - 26 (85 %)
+   * - ``mlse_slice``, control logic
+     - 12 of 20 (60 %)
+     - 13 of 20 (65 %)
+     - 14 (70 %)
+   * - ``mlse_cluster``, all modules
+     - 22 of 30 (73 %)
+     - 27 of 30 (90 %)
+     - 26 (85 %)
+   * - ``mlse_cluster``, control logic
+     - 16 of 20 (80 %)
+     - 16 of 20 (80 %)
+     - 14 (70 %)
+
+From the report after the changes::
+
+    mlse_slice    all      pass  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    mlse_slice    control  fail  65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    mlse_cluster  all      pass  90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+    mlse_cluster  control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Cause and fix
+-------------
+
+Most survivors sat in the leading and trailing overlap, in the tail
+rounding of single points and in the distance saturation. With channel-like
+symbols the four survivors of the trellis merge within a few steps, so a
+wrong r(-1), r(0) or r(127), or a tail or metric that is off for one point,
+seldom reaches a delivered decision. The new ``overlap`` case, played by the
+``gap_single`` run after a core reset, gives every block zero symbols in
+window words 0 to 2 and 13 to 15 except r(-1) and r(127), and a tail tap of
+-1. Every state is then its own best predecessor and the path metrics that
+index 0 sets reach index 16 nearly unchanged. The blocks between carry full-scale
+random symbols, which drive the distances into saturation. The X tail is
+-1 + j/8, on which the tails of the outer points round on half steps. The
+error-sum survivor needed the words themselves to show, because the taps
+drop their low eight bits. The last block of ``lms_step`` holds every Y
+symbol beyond the outer points with Q even, so the Y error keeps one sign
+for the whole block and a one-bit slip moves TAP_Y_C0 by 2.
+
+Every run passes on the current RTL, and signoff's bench check at both
+levels gives 2.0 to 2.3 s of simulation for the twelve runs. Coverage stays
+above its bars:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Bench
-     - All modules
-     - Control logic
+     - Lines
+     - Branches
    * - ``mlse_slice``
-     - 10 runs
-     - passed
-     - 12 of 20 (60 %)
-   * - ``mlse_slice``
-     - 11 runs, with ``bist_fault``
-     - passed
-     - 13 of 20 (65 %)
-   * - ``mlse_slice``
-     - 12 runs, with ``lms_step``
-     - passed
-     - 12 to 13 of 20
-   * - ``mlse_slice``
-     - 12 runs, slice inputs registered (commit c0ca3ab)
-     - 25 of 30 (83 %)
-     - 12 of 20 (60 %)
+     - 99.50 % (396 of 398)
+     - 97.04 % (197 of 203)
    * - ``mlse_cluster``
-     - 10 runs
-     - 22 of 30 (73 %)
-     - passed
-   * - ``mlse_cluster``
-     - 12 runs
-     - 22 to 23 of 30 (73 to 77 %)
-     - passed
-   * - ``mlse_cluster``
-     - 12 runs, commit c0ca3ab
-     - 22 of 30 (73 %)
-     - passed
+     - 99.50 % (794 of 798)
+     - 97.56 % (400 of 410)
 
-The first survivors led to two better tests. ``slice_bist.check`` stuck at 0
-and the march's read phase survived because no run made the march fail, so
-the SRAM model was given a stuck-at-1 cell on request (``+sram_fault``) and
-the ``bist_fault`` run checks that exactly that SRAM is flagged. The error
-sums' ``accumulate_first`` stuck at 1 survived because the LMS gains of the
-cases moved the rounded taps too little, so ``lms_step`` sends isolated blocks
-at gain 0, where every slice's error words move the next block's taps. In
-the later draws the BIST mutants (``check`` stuck at 0 and at 1, the read
-phase) were caught by ``bist_fault``. The ``accumulate_first`` mutant was not
-drawn again, so whether ``lms_step`` catches it is not shown.
+Fate of each survivor
+---------------------
 
-Most of the remaining survivors lie where the design absorbs the change:
+Numbers are those of signoff's mutants.csv for each draw.
 
-* the leading-overlap path (``lead_load``, the first-window flag of the
-  capture, the reader's word-0 read, the tail rounding of single points),
-  whose effect on the delivered decisions the 16 overlap symbols remove;
-* redundant address loads (``read_b`` in the reader's address mux reloads the
-  address that ``read_a`` already set);
-* power-only enables (``wen`` stuck at 1 in the capture, which rewrites the
-  next word until the valid word overwrites it, and the strip gate's
-  ``not_ready`` and reset value, which only keep the clock running);
-* reset values of the half selector, where either half serves.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
 
-signoff's proof that a mutant changes no output does not finish at this
-size, so these count as survivors. The shortfalls stand in signoff/pending.
-Not tried: a case with a strong channel tail and full-scale leading overlap,
-which could make some overlap-path mutants visible.
+   * - No.
+     - Mutant
+     - Fate
+   * - slice 19
+     - axis_distance.sv:49, engine 1, point 14, saturation of the low
+       distance misses bit 7
+     - caught by ``gap_single`` (``overlap``)
+   * - slice 21
+     - window_reader.sv:115, engine 0, launch read of word 0 from A
+       dropped
+     - caught by ``gap_single`` (``overlap``): r(-1) and r(0) read stale
+       zeros
+   * - slice 23
+     - channel_tail.sv:45, engine 0, point 12, bit 0 of 9 h1i stuck at 1
+     - caught by ``gap_single`` (``overlap``, X tail -1 + j/8)
+   * - slice 24
+     - error_sums.sv:89, engine 1, one bit of a delayed sample inverted
+     - caught by ``lms_step`` (final TAP_Y_C0)
+   * - slice 29
+     - axis_distance.sv:31, engine 0, point 12, bit 3 of offset - 36 stuck
+       at 0
+     - caught by ``gap_single`` (``overlap``)
+   * - slice 106
+     - post_filter.sv:52, engine 0, ``lead`` never loaded
+     - caught by ``gap_single`` (``overlap``)
+   * - slice 91
+     - window_capture.sv:55, engine 1, ``last_half`` resets to 0
+     - survives. The two halves are reset alike and used alike, so the
+       first window takes half 1 instead of 0 and the reader follows it.
+   * - slice 95
+     - window_reader.sv:123, engine 1, the B read no longer loads
+       ``raddr``
+     - survives. The B read of a word comes three cycles after the A read
+       of the same word, which loaded the same address. Its captured count
+       cannot change in between, because a word is captured at least five
+       cycles before its A read, even with 16 invalid cycles after the
+       marker, and no capture starts in the half being read.
+   * - slice 96
+     - window_capture.sv:76, engine 1, window SRAM write enable stuck at 1
+     - survives, power only. The last captured word is rewritten with the
+       same data in every cycle, idle cycles included, which the
+       testbench cannot see at the ports.
+   * - slice 98
+     - window_capture.sv:100, engine 0, every capture start writes
+       ``first_window[0]``
+     - survives. The flag is read only within 22 cycles of a first block's
+       start, and the sequencer starts no other window on that engine
+       within 125 cycles of it.
+   * - slice 99
+     - engine_datapath.sv:125, engine 1, ``lead_load`` inverted
+     - survives. ``lead`` then loads in every cycle but the intended one,
+       and still takes r(-1) one cycle later, before the window load reads
+       it.
+   * - slice 100
+     - window_capture.sv:34, engine 0, a cancelled half is not reused
+     - survives. After a late marker the first window takes the half that
+       holds the engine's previous window. The earliest such marker comes
+       7 x 16 + 17 = 129 cycles after that window's block start, in the
+       cycle of its last read, which still sees the old captured count.
+       The ``overlap`` case builds this timing (block 10).
+   * - slice 110
+     - survivor_write.sv:38, engine 0, survivor SRAM written at every step
+     - survives, power only. Steps 4w to 4w + 2 write partial words that
+       step 4w + 3 overwrites before any read.
+   * - cluster 0
+     - axis_distance.sv:50, slice 1 engine 1, point 10, bit 5 of the high
+       distance stuck at 0
+     - caught by ``gap_single`` (``overlap``)
+   * - cluster 2
+     - acs.sv:45, slice 2 engine 1, bit 12 of a selected metric stuck at 0
+     - caught by ``gap_single`` (``overlap``)
+   * - cluster 4
+     - window_reader.sv:93, slice 6 engine 1, ``running`` never falls
+     - caught by ``gap_single`` (``overlap``): with blocks 129 cycles apart
+       the free-running step counter zeroes r(-1) and r(0)
+   * - cluster 14
+     - engine_datapath.sv:125, slice 7 engine 0, ``lead_load`` a cycle early
+     - caught by ``gap_single`` (``overlap``): the previous block's r(-1)
+       is used
+   * - cluster 21
+     - channel_tail.sv:48, slice 1 engine 1, point 15, half-step test of the
+       I tail
+     - caught by ``gap_single`` (``overlap``)
+   * - cluster 3
+     - register_port.sv:47, ``request`` held only in the cycle of its issue
+     - survives. The request toggles, so the core performs the access a
+       second time about 14 core cycles after the first, both before
+       ``reg_ack``, which rises in the same ``clk_reg`` cycle as before.
+       Every register access is idempotent, so the outcome is that of one
+       access at the later time, which the interface allows.
+   * - cluster 29, 30
+     - clock_control.sv:20 and mlse_cluster.sv:63, strip gate held open
+     - survive, power only. While the strip gate would be closed every
+       strip flop either holds or reloads its own value.
+   * - cluster 90
+     - clock_gate.sv:15, slice 2 engine 1, window A write clock inverted
+     - survives. The write happens half a cycle early, and no word is read
+       in the cycle in which it is written.
+   * - cluster 93
+     - merge_stage.sv:30, west arm stage 2, ``dec_valid`` not reset
+     - survives. The strip gate is open during reset and the slices'
+       outputs are reset within the reset, so the stage reloads zero before
+       the output stage leaves its own reset.
+   * - cluster 95
+     - error_sums.sv:194, slice 0 engine 1, sample sums accumulate in
+       every cycle
+     - survives. The words are taken before the extra terms, and the sums
+       restart at step 16.
+   * - cluster 109
+     - sequencer.sv:241, the next slice's need bit on every valid word
+     - survives, power only. The broadcast register moves more often, and
+       the slice captures only inside its window.
+
+Open
+----
+
+The slice's control draw stays at 13 of 20 against a bar of 14. Its seven
+survivors change no port in any stimulus that the sequencer can produce,
+or change only SRAM activity, but signoff's proof does not finish on them
+at this size. None of the arguments above was checked by a formal tool.
+As a spot check, every remaining survivor of both draws also passed a case
+with 16 invalid cycles after each marker and three cases of random traffic
+with markers at random words, cases that were not kept. No RTL fault was
+found.

@@ -813,6 +813,27 @@ module mlse_cluster_tb;
     end
   endtask
 
+  // Cases after the first follow a core reset at its minimum length, so that
+  // each one starts at slice 0 from the reset taps.
+  task automatic run_case_list(string names [$]);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      watchdog_ns = $realtime + (stim_count + drain_cycles + 4000) * period_ns + 20000.0;
+      measure_latency = 1'b0;
+      if (i == 0) begin
+        power_up();
+      end else begin
+        #0.3;
+        core_reset_pulse(CORE_RESET_CYCLES);
+        wait_until(core_ready_time());
+        wait_cycles(2);
+      end
+      setup_case();
+      play_case(1'b1);
+      readback_case(0, 0);
+    end
+  endtask
+
   // regport
   task automatic check_reset_values(string when);
     reg_expect(ADDR_ID, ID_VALUE, {"ID ", when});
@@ -1520,7 +1541,8 @@ module mlse_cluster_tb;
     end
     case (test_name)
       "workload": run_case_test("workload", 1'b1);
-      "half_load", "idle_after", "stop_midstream", "gap_single", "lms", "lms_step", "markers": run_case_test(test_name, 1'b0);
+      "half_load", "idle_after", "stop_midstream", "lms", "lms_step", "markers": run_case_test(test_name, 1'b0);
+      "gap_single": run_case_list('{"gap_single", "overlap"});
       "regport": run_regport();
       "resets": run_resets();
       "bist": run_bist();
