@@ -43,10 +43,26 @@ ci-check-floorplan: ci-place
 	LEVEL=mlse_slice OUT_DIR=$(BUILD_ROOT)/mlse_slice ODB=$(BUILD_ROOT)/mlse_slice/3_1_global.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# every level from a clean checkout to its databases, then sign-off
-signoff: place
-	$(SIGNOFF) run signoff/mlse_slice.toml
-	$(SIGNOFF) run signoff/mlse_cluster.toml
+# every level from a clean checkout to GDS and its views, then sign-off of
+# both levels and the project's own checks; every part runs, and the target
+# fails if any of them failed
+OWN_CHECKS := check-final-mlse_slice check-final-mlse_cluster reset-x vt-mix scan-shift power flat-timing \
+  flat-timing-shift clock-tree-mlse_slice clock-tree-mlse_cluster stripe-tracks
+
+signoff: handoff
+	@status=0; \
+	$(MAKE) bump-sources || status=1; \
+	git diff --exit-code signoff/mlse_cluster.bumps.toml || { echo "signoff: the committed feed points differ from the database"; status=1; }; \
+	$(SIGNOFF) run signoff/mlse_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/mlse_cluster.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# floorplan and scan check on the final databases
+check-final-%: $(BUILD_ROOT)/%/6_final.odb
+	LEVEL=$* OUT_DIR=$(BUILD_ROOT)/$* ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 include flow/flow.mk
 

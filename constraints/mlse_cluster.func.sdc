@@ -69,7 +69,7 @@ set_false_path -to [get_pins {u_slice*/scan_in*}]
 
 # the same holds for the chains leaving the slices, which the flow stitches
 # to top flops wherever they lie
-set_false_path -from [get_pins {u_slice*/scan_out*}]
+set_false_path -through [get_pins {u_slice*/scan_out*}]
 
 # resets are asserted asynchronously and released through the two-stage
 # reset synchronizers, so their paths are bounded to one core cycle and

@@ -12,6 +12,14 @@ set hold_margin 5
 # against the slice's own insertion delay, down the channels to the south
 # stripe.
 set trunk_buffer BUFx16f_ASAP7_75t_L
+
+# the slice's view puts its registers about 330 ps behind its clock pin,
+# and a tap's local tree takes about 130 ps, so the top's registers hang
+# behind six buffers of about 27 ps each after the tap that drives the
+# slice pin; the strip gate's enable register stays on the tap itself,
+# which leaves its path to the gate, clocked at the centre, most of a cycle
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffers 6
 set trunk_spacing 120.0
 set gated_trunk_y 126.0
 set free_trunk_y 114.0
@@ -23,10 +31,11 @@ proc trunk_net {name} {
 }
 
 # one trunk buffer at x, y (um) on input_net; returns its output net
-proc trunk_cell {name x y input_net} {
+proc trunk_cell {name x y input_net {master ""}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  if {$master eq ""} { set master $::trunk_buffer }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -146,11 +155,23 @@ proc build_clock_tree {} {
     foreach leaf [trunk_tree trunk_$kind $start $centre $y $taps $used] {
       lassign $leaf tap net
       set sinks [lindex $by_tap($kind) [lsearch -real $taps $tap]]
-      foreach iterm $sinks {
-        $iterm connect $net
+      set delayed $net
+      for {set step 1} {$step <= $::delay_buffers} {incr step} {
+        set delayed [trunk_cell [$net getName]_delay_$step [expr {$tap + 0.6 * $step}] [expr {$y - 2.0}] $delayed \
+          $::delay_buffer]
       }
-      lappend leaf_nets [$net getName]
-      puts [format "clock: %s tap at %.1f um with %d sinks" $kind $tap [llength $sinks]]
+      set early 0
+      foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match u_clock_control.enable_root* [$inst getName]]} {
+          $iterm connect $net
+          incr early
+        } else {
+          $iterm connect $delayed
+        }
+      }
+      lappend leaf_nets [$delayed getName]
+      puts [format "clock: %s tap at %.1f um with %d sinks, %d of them ahead of the delay" $kind $tap [llength $sinks] $early]
     }
   }
 
