@@ -142,6 +142,13 @@ proc build_clock_tree {} {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $trunk
   $gate setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round($::gated_trunk_y * $micron)}]
+  set enables 0
+  foreach inst [$block getInsts] {
+    if {![string match u_clock_control.enable_root* [$inst getName]]} continue
+    $inst setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round(($::gated_trunk_y - 3.0) * $micron)}]
+    incr enables
+  }
+  if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
   set gated_start [trunk_cell trunk_gated_root [expr {$centre + 4.0}] $::gated_trunk_y $gated_net]
   set free_start [trunk_cell trunk_free_root_0 [expr {$centre + 2.0}] $::free_trunk_y $trunk]
   set free_start [trunk_cell trunk_free_root_1 [expr {$centre + 4.0}] $::free_trunk_y $free_start]
