@@ -136,3 +136,23 @@ run is kept in the README and in runs/.
        the request on, blocks arriving before BIST ends are dropped without
        ``dec_valid``, and traffic resumes at the next marker.
      - bench run ``bist`` (marker during BIST, resume after)
+   * - R14
+     - The plan puts the strip gate at the root in the west block. With the
+       tree built, the strip takes more than a cycle of insertion delay, so
+       the gate's enable, launched from registers at the centre, reaches a
+       gate clocked at the west edge too late. A trial tree gave -3,422 ps
+       on that path.
+     - high
+     - The trunk runs ungated to the centre, and the gate stands there,
+       beside the registers that drive its enable. The gated and free
+       branches spread from the centre as H-trees of equal depth.
+     - cluster timing after the clock tree (gating check on the strip gate);
+       bench runs ``idle_after`` and ``gap_single``
+   * - R15
+     - With the planned 15 um north stripe, a trial global route of the
+       cluster overflowed by 38,260 over slice 3, where the broadcast bus,
+       the sequencer strobes and the taps leave the stripe for the slices.
+     - medium
+     - The north stripe is 24 um and the south stripe 16 um.
+     - cluster global route with no overflow, and the stripes' track use in
+       runs/

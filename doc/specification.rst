@@ -523,21 +523,23 @@ Clock gating
 ------------
 
 Every gate is an ICG cell behind the wrapper ``clock_gate``, transparent when
-``test_mode`` is 1.
+``test_mode`` is 1. The bus stages of the top have no gate of their own. Their
+registers load only while the condition in the table holds, so synthesis maps
+them to flip-flops with an enable.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - Gate
+   * - Gate or enable
      - Open while
-   * - strip gate, at the root in the west block
+   * - strip gate, at the centre of the strip
      - a valid word is in the input stage or wake-up delay, a block is in
        flight, the slice reset pipeline is asserted or draining, or BIST
        runs. It stops every slice and both bus arms.
-   * - broadcast stage
+   * - broadcast stage (enable)
      - a slice beyond the stage is capturing or starting a block
-   * - merge stage
+   * - merge stage (enable)
      - a slice beyond the stage is in its output slot
    * - engine datapath (post-filter, metrics, ACS)
      - from the block's ``seq_block`` to its last ACS index
@@ -546,11 +548,37 @@ Every gate is an ICG cell behind the wrapper ``clock_gate``, transparent when
    * - SRAM read and write clocks
      - each port's enable
 
-The input register and the wake-up delay are clocked ahead of the strip gate,
-with their own enable. The wake-up delay gives the strip gate's enable three
-cycles to reach the root, about 550 um from the centre, before the first word
-leaves for the broadcast. The sequencer, LMS and registers run on the core
-clock ahead of the strip gate.
+The input register and the wake-up delay are clocked ahead of the strip gate.
+The wake-up delay gives the strip gate's enable three cycles before the first
+word leaves for the broadcast. The enable is registered at the centre and
+again beside the gate. The sequencer, LMS and registers run on the core clock
+ahead of the strip gate.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the west edge. One trunk of buffers
+carries it along the north stripe to the centre of the strip, where the strip
+gate stands. From there a gated and a free branch each spread as a one-sided
+H-tree to a tap over the middle of every slice, so that every tap has the same
+wire length and buffer depth. A tap drives its slice's clock pin directly.
+The top's registers near the slice hang behind six further buffers and a
+local tree, because the slice's timing view places its own registers about
+330 ps behind its clock pin. The local trees run down the channels to the
+south stripe. The free branch serves the input stage, sequencer, LMS, output
+stage and registers and has taps only where these lie. Its first two buffers
+stand in for the delay of the strip gate.
+
+The gate sits at the centre rather than at the west edge because the strip
+takes more than a cycle of insertion delay. The gate's enable comes from the
+sequencer and the input stage at the centre, and from there a path back to a
+gate clocked at the west edge would have to cross that insertion delay within
+one cycle. The enable register beside the gate is clocked from its tap ahead
+of the six buffers, which leaves its path to the gate most of a cycle.
+
+The slice has one tree from its clock pin at the middle of its north edge,
+through the engines' gates to the flip-flops and the SRAMs' gated clocks.
+``clk_reg`` has a small tree of its own.
 
 Scan
 ----
