@@ -14,8 +14,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: cluster %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # slices from west (u_slice0) to east (u_slice7), pins up to the north
-# stripe; the origin sits on the M6 track grid, because the slice's pins on
-# M6 must land on the top's tracks, and on the placement sites
+# stripe; the origin sits on the M5 and M6 track grids, so that the slice's
+# pins land on the top's tracks, and on the placement sites (0.432 um is a
+# whole number of the 0.048 um M5 pitch and of the 0.054 um site)
 set slice_y [expr {round($south_stripe / 0.064) * 0.064}]
 set slices {}
 foreach inst [$block getInsts] {
@@ -27,7 +28,7 @@ set slices [lsort -dictionary $slices]
 if {[llength $slices] != $slice_count} { error "floorplan: [llength $slices] slices found, $slice_count expected" }
 foreach name $slices {
   regexp {u_slice(\d+)} $name -> index
-  set x [expr {round(($west_block + $index * ($slice_width + $channel_width)) / 0.054) * 0.054}]
+  set x [expr {round(($west_block + $index * ($slice_width + $channel_width)) / 0.432) * 0.432}]
   place_macro -macro_name $name -location [list $x $slice_y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   puts "floorplan: $name at $x $slice_y R0"
