@@ -65,7 +65,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[16]}]
 # scan data into the slices is idle in functional mode, where scan_en is
 # held low; the slices' timing views cannot see that case inside them, so
 # the chain inputs of the slices are cut for this mode only
-set_false_path -to [get_pins {u_slice*/scan_in*}]
+set_false_path -through [get_pins {u_slice*/scan_in*}]
 
 # the same holds for the chains leaving the slices, which the flow stitches
 # to top flops wherever they lie

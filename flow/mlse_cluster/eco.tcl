@@ -1,3 +1,14 @@
+# the chains leave the slices on nets that the rtl named after the scan
+# output ports; once the flow has moved the ports to the chains' ends, a
+# netlist would join each such net to its port, so they are renamed
+foreach net [[ord::get_db_block] getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if {[regexp {^scan_out\[(\d+)\]$} $name -> bit] && ![llength [$net getBTerms]]} {
+    $net rename "scan_chain_from_slices\[$bit\]"
+    puts "eco: net $name renamed scan_chain_from_slices\[$bit\]"
+  }
+}
+
 buffer_ports -inputs -outputs
 
 # electrical repair, then setup on the placed design
