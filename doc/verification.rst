@@ -169,3 +169,25 @@ with its real part raised by 5 (write before the update) or exactly the
 written value, while TAP_X_C1 must take the update in every trial. The
 MARKER_ERRORS sweep follows an earlier early marker, so a write that is lost
 or performed too early reads 2 and fails.
+
+Checks of the project's own
+---------------------------
+
+Each level's sign-off reads the slice through its timing view, so the cluster
+is also timed flat in OpenSTA. ``make flat-timing`` reads both final netlists,
+links ``mlse_cluster`` with its eight slices and reads the cluster's SPEF and
+the slice's SPEF for each copy (``read_spef -path u_sliceN``). It applies the
+cluster's constraints with propagated clocks at the slow and fast corners, one
+session each, and ``make flat-timing-shift`` does the same for the shift mode.
+A run fails on a missing input, a constraint that matches nothing, more than
+10 loaded drivers without parasitics, an unconstrained endpoint or unclocked
+register, or negative setup or hold slack. It reports the worst paths through
+the slice inputs and outputs and the worst hold inside each copy. In shift
+mode ``test_mode`` is left free with its own paths cut, because OpenSTA passes
+no rising edge through a clock gate whose test enable is held at 1.
+
+``make clock-tree-LEVEL`` reports, per clock and corner, the sink count and
+the minimum, mean and maximum arrival at register, SRAM and slice clock pins.
+The mean is the insertion delay and the spread is the skew. The report also
+gives OpenSTA's worst skew of timed paths. It fails on a clock without sinks
+or a database whose sinks hang on unbuffered nets.
