@@ -8,9 +8,10 @@ read_db $out_dir/$source_stage.odb
 
 # the views are written without the driving cells, which write_timing_model
 # would otherwise count into every arc, the clock's included
-file mkdir $out_dir/views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$out_dir/views"}]
+file mkdir $view_dir
 set source [open constraints/$level.func.sdc]
-set derived [open $out_dir/views/$level.$corner.sdc w]
+set derived [open $view_dir/$level.$corner.sdc w]
 if {$source_stage ne "3_place"} {
   puts $derived "set ::clock_tree_built 1"
 }
@@ -19,7 +20,7 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $derived
-read_sdc $out_dir/views/$level.$corner.sdc
+read_sdc $view_dir/$level.$corner.sdc
 set_parasitics
 if {$source_stage eq "6_final"} {
   define_process_corner -ext_model_index 0 X
@@ -28,7 +29,7 @@ if {$source_stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
