@@ -645,12 +645,28 @@ freeze from the slice's measured utilization.
 
 The first synthesis gave 70,300 cells for the slice, 9,150 um2 with scan
 flops, so the planned size is corrected to the measured one. At 54 % the slice
-then needs a core of (9,150 + 1,404) / 0.54 = 19,540 um2. The height of 92 um
-is kept for the SRAM column, which gives a width of 212 um, taken as a die of
-215 x 92 um (core 19,077 um2, 55.5 % as placed). The cluster becomes 30 um of
-west block, eight slices of 215 um and seven channels of 10 um, 1,821 x 119 um
-with a ratio of 15.3. These sizes are measured before the clock tree and
-routing, and the outline is fixed at RTL freeze.
+then needed a core of (9,150 + 1,404) / 0.54 = 19,540 um2. The height of 92 um
+is kept for the SRAM column, which gave a die of 215 x 92 um for the first
+pass to GDS.
+
+A trial global route of the cluster with the planned 15 um north stripe
+overflowed where the bus leaves the stripe for the slices, so the stripes are
+24 um north and 16 um south. The cluster of the first pass is 30 um of west
+block, eight slices of 215 um and seven channels of about 10 um, 1,821 x
+132 um with a ratio of 13.8.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+After the clock tree and the repairs at global route, the slice holds
+10,011 um2 of cells and 1,404.5 um2 of SRAM in a core of 19,077 um2, which is
+59.8 %. At 54 % the core must be (10,011 + 1,404.5) / 0.54 = 21,140 um2. With
+the core 89.84 um high (a 92 um die with 1.08 um margins), it is 235.3 um wide,
+and the die is taken as 237.6 x 92 um, a whole number of M5 pitches and
+placement sites. The cluster then measures 30 + 8 x 237.6 + 7 x 10 + 1.2 =
+2,002 um by 16 + 92 + 24 = 132 um, a ratio of 15.2 with channels of 10 um.
+The die areas proposed for the freeze are 0.0219 mm2 for the slice and
+0.264 mm2 for the cluster. The first pass to GDS still uses the 215 um slice.
 
 Inside a slice the six SRAMs stand in a double column at the centre, three
 high with 2 um halos. Engine 0's SRAMs have their pins facing west and engine
