@@ -117,6 +117,29 @@ proc build_clock_tree {} {
   set gate [$block findInst u_clock_control.u_strip_gate.u_icg]
   set gated_net [[$gate findITerm GCLK] getNet]
 
+  # the strip gate's enable register beside the gate, before the sinks are
+  # shared among the taps
+  set enables 0
+  foreach inst [$block getInsts] {
+    if {![string match u_clock_control.enable_root* [$inst getName]]} continue
+    $inst setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round(($::gated_trunk_y - 3.0) * $micron)}]
+    incr enables
+  }
+  if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
+
+  # the core reset synchronizer releases units that all lie at the centre,
+  # the early-clocked enable register among them, so it moves there too and
+  # only its asynchronous input crosses from the west edge
+  set synchronizer 0
+  foreach inst [$block getInsts] {
+    if {![string match u_reset_control.u_core_sync.stage* [$inst getName]] &&
+        ![string match reset_scan_out* [$inst getName]]} continue
+    $inst setLocation [expr {round(($centre - 6.0 - 2.0 * $synchronizer) * $micron)}] \
+      [expr {round(($::free_trunk_y - 3.0) * $micron)}]
+    incr synchronizer
+  }
+  if {$synchronizer != 2} { error "clock: $synchronizer core reset synchronizer stages found" }
+
   # sinks by tap; the free branch leaves out taps without sinks
   set gated_sinks [clock_sinks $gated_net]
   set free_sinks {}
@@ -142,26 +165,6 @@ proc build_clock_tree {} {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $trunk
   $gate setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round($::gated_trunk_y * $micron)}]
-  set enables 0
-  foreach inst [$block getInsts] {
-    if {![string match u_clock_control.enable_root* [$inst getName]]} continue
-    $inst setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round(($::gated_trunk_y - 3.0) * $micron)}]
-    incr enables
-  }
-  if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
-
-  # the core reset synchronizer releases units that all lie at the centre,
-  # the early-clocked enable register among them, so it moves there too and
-  # only its asynchronous input crosses from the west edge
-  set synchronizer 0
-  foreach inst [$block getInsts] {
-    if {![string match u_reset_control.u_core_sync.stage* [$inst getName]] &&
-        ![string match reset_scan_out* [$inst getName]]} continue
-    $inst setLocation [expr {round(($centre - 6.0 - 2.0 * $synchronizer) * $micron)}] \
-      [expr {round(($::free_trunk_y - 3.0) * $micron)}]
-    incr synchronizer
-  }
-  if {$synchronizer != 2} { error "clock: $synchronizer core reset synchronizer stages found" }
   set gated_start [trunk_cell trunk_gated_root [expr {$centre + 4.0}] $::gated_trunk_y $gated_net]
   set free_start [trunk_cell trunk_free_root_0 [expr {$centre + 2.0}] $::free_trunk_y $trunk]
   set free_start [trunk_cell trunk_free_root_1 [expr {$centre + 4.0}] $::free_trunk_y $free_start]
