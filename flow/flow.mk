@@ -53,7 +53,8 @@ flow-force:
 .PRECIOUS: $(BUILD_ROOT)/%/synth.sum $(BUILD_ROOT)/%/floorplan.sum $(BUILD_ROOT)/%/place.sum \
   $(BUILD_ROOT)/%/clock.sum $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/%/2_floorplan.odb $(BUILD_ROOT)/%/3_place.odb \
   $(BUILD_ROOT)/%/4_cts.odb $(BUILD_ROOT)/%/groute.sum $(BUILD_ROOT)/%/route.sum $(BUILD_ROOT)/%/final.sum \
-  $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb $(SLICE)/early_views.sum
+  $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb $(SLICE)/early_views.sum \
+  $(BUILD_ROOT)/%/eco.sum $(BUILD_ROOT)/%/5_3_eco.odb
 
 define flow_stamp
 	@mkdir -p $(dir $@)
@@ -203,8 +204,17 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 
 # final database, netlist and DEF, then the GDS streamed by the flow's
 # klayout script with the kit's cells (and the slice's GDS at the top)
-$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
-	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
+# hold repair on the routed database against extracted wires, with the
+# moved cells routed again
+$(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
+	  flow/$*/clock.tcl constraints/$*.func.sdc)
+
+$(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
+	$(call flow_run,$*,eco,$(call level_env,$*),$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/eco.tcl)
+
+$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_3_eco.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/eco.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/final.sum
 	$(call flow_run,$*,final,$(call level_env,$*),$(call openroad_stage,final))

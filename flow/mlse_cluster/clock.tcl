@@ -127,18 +127,6 @@ proc build_clock_tree {} {
   }
   if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
 
-  # the core reset synchronizer releases units that all lie at the centre,
-  # the early-clocked enable register among them, so it moves there too and
-  # only its asynchronous input crosses from the west edge
-  set synchronizer 0
-  foreach inst [$block getInsts] {
-    if {![string match u_reset_control.u_core_sync.stage* [$inst getName]] &&
-        ![string match reset_scan_out* [$inst getName]]} continue
-    $inst setLocation [expr {round(($centre - 6.0 - 2.0 * $synchronizer) * $micron)}] \
-      [expr {round(($::free_trunk_y - 3.0) * $micron)}]
-    incr synchronizer
-  }
-  if {$synchronizer != 2} { error "clock: $synchronizer core reset synchronizer stages found" }
 
   # sinks by tap; the free branch leaves out taps without sinks
   set gated_sinks [clock_sinks $gated_net]
