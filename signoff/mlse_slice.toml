@@ -42,3 +42,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the marker travels with the broadcast bus, but the slice takes its block
+# timing from the sequencer's strobes, so the port is left unread
+[[allow]]
+what = "unread_input"
+names = ["sym_marker"]
+reason = "the slice is timed by the sequencer's seq_ strobes; sym_marker stays in the bus port group and is not read"
