@@ -204,8 +204,8 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 
 # final database, netlist and DEF, then the GDS streamed by the flow's
 # klayout script with the kit's cells (and the slice's GDS at the top)
-# hold repair on the routed database against extracted wires, with the
-# moved cells routed again
+# repair on the routed database against extracted wires, with the moved
+# cells routed again; not yet part of the chain to the final database
 $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
 	  flow/$*/clock.tcl constraints/$*.func.sdc)
@@ -213,8 +213,8 @@ $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
 	$(call flow_run,$*,eco,$(call level_env,$*),$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/eco.tcl)
 
-$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_3_eco.odb flow-force
-	$(call flow_stamp,$(BUILD_ROOT)/$*/eco.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
+$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
+	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/final.sum
 	$(call flow_run,$*,final,$(call level_env,$*),$(call openroad_stage,final))
@@ -239,6 +239,10 @@ $(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.odb
 
 # the cluster's stream takes the routed slice
 $(CLUSTER)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/views/mlse_slice.lef
+
+.PHONY: eco-mlse_slice eco-mlse_cluster
+eco-mlse_slice: $(SLICE)/5_3_eco.odb
+eco-mlse_cluster: $(CLUSTER)/5_3_eco.odb
 
 .PHONY: route-mlse_slice route-mlse_cluster final-mlse_slice final-mlse_cluster
 groute-%: $(BUILD_ROOT)/%/5_1_grt.odb ;

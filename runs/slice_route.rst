@@ -67,8 +67,14 @@ With the flow's own extraction the worst setup path gains about 250 ps over
 the global-route estimate, while hold misses appear at the inputs. The worst
 is ``rst_core_n`` into ``g_engine[0].g_present.u_engine.rst_n``: the input
 delay is 0 ps against the mean clock arrival (199 ps), and the capturing
-register's clock arrives at 280 ps. An ECO stage (``flow/stages/eco.tcl``)
-repairs hold on the routed database against extracted wires. Its first run
-stopped in the incremental global route (GRT-0116, congestion after 1,933
-cells were added or moved), so the global router now accepts congestion there
-and leaves it to the detailed router.
+register's clock arrives at 280 ps. Sign-off's own extraction does not show
+these hold misses (runs/signoff_first_pass.rst). It finds 21 setup endpoints
+short by up to 27 ps instead, on the fan-out of ``z[2]`` in the branch
+metrics, the same path that led at placement.
+
+An ECO stage (``flow/stages/eco.tcl``, ``make eco-mlse_slice``) repairs the
+routed database against extracted wires. Its first run stopped in the
+incremental global route (GRT-0116, congestion after 1,933 cells were added
+or moved), and the second was killed when the machine ran out of memory. It
+is therefore not part of the chain to the final database, and the figures
+here and in sign-off come from the database without it.

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 
-load_corners $out_dir/5_3_eco.odb
+load_corners $out_dir/5_route.odb
 global_connect
 
 # the final database, its netlist and the DEF that the GDS is streamed from
