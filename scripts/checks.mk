@@ -1,0 +1,51 @@
+CHECKS_DIR ?= build/checks
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+.PHONY: reset-x vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster
+
+# reset simulation of the rtl from an unknown start
+RESET_X_RTL ?= rtl
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+
+# Icarus 13 rejects a constant assign to one bit of a variable whose other
+# bits are written in always_ff (broadcast_stage need_out), which the standard
+# allows. The compiled copy drives that bit from always_comb instead.
+reset-x:
+	@rm -rf $(RESET_X_DIR)/rtl && mkdir -p $(RESET_X_DIR)/rtl
+	cp $(RESET_X_RTL)/*.sv $(RESET_X_DIR)/rtl/
+	sed -i -E "s/^(\s*)assign (need_out\[0\]) = 1'b0;/\1always_comb \2 = 1'b0;/" $(RESET_X_DIR)/rtl/broadcast_stage.sv
+	$(IVERILOG) -g2012 -s reset_x_tb -o $(RESET_X_DIR)/reset_x.vvp $(RESET_X_DIR)/rtl/*.sv \
+	  rtl/macros/fakeregfile_64x64.sv tb/reset_x_tb.sv > $(RESET_X_DIR)/compile.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(RESET_X_DIR)/compile.log | tail -20; echo "reset-x: FAIL (compile)"; exit 1; }
+	$(VVP) -n $(RESET_X_DIR)/reset_x.vvp > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; \
+	  grep -E '^(reset-x|  )' $(RESET_X_DIR)/reset_x.log; \
+	  test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_DIR)/reset_x.log
+
+# share of slvt cells per level and over the whole cluster
+VT_SLICE_ODB ?= $(BUILD_ROOT)/mlse_slice/6_final.odb
+VT_CLUSTER_ODB ?= $(BUILD_ROOT)/mlse_cluster/6_final.odb
+SLVT_LIMIT ?= 35
+
+vt-mix:
+	@mkdir -p $(CHECKS_DIR)
+	SLICE_ODB=$(VT_SLICE_ODB) CLUSTER_ODB=$(VT_CLUSTER_ODB) SLVT_LIMIT=$(SLVT_LIMIT) \
+	  $(OPENROAD) -exit -no_init scripts/vt_mix.tcl > $(CHECKS_DIR)/vt_mix.log 2>&1; status=$$?; \
+	  grep '^vt-mix\|^level\|^mlse\|^cluster' $(CHECKS_DIR)/vt_mix.log; test $$status -eq 0
+
+# scan shift through every chain, on the placed or the final netlists
+SCAN_STAGE ?= 6_final
+SCAN_SLICE_NETLIST ?= $(BUILD_ROOT)/mlse_slice/$(SCAN_STAGE).v
+SCAN_CLUSTER_NETLIST ?= $(BUILD_ROOT)/mlse_cluster/$(SCAN_STAGE).v
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift/$(SCAN_STAGE)
+SCAN_JOBS ?= 4
+
+scan-shift: scan-shift-mlse_slice scan-shift-mlse_cluster
+
+scan-shift-mlse_slice:
+	$(NICE) $(PYTHON) scripts/scan_shift.py --level mlse_slice --netlist $(SCAN_SLICE_NETLIST) \
+	  --out $(SCAN_DIR)/mlse_slice --jobs $(SCAN_JOBS)
+
+scan-shift-mlse_cluster:
+	$(NICE) $(PYTHON) scripts/scan_shift.py --level mlse_cluster --netlist $(SCAN_CLUSTER_NETLIST) \
+	  --slice-netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_DIR)/mlse_cluster --jobs $(SCAN_JOBS)
