@@ -191,3 +191,26 @@ the minimum, mean and maximum arrival at register, SRAM and slice clock pins.
 The mean is the insertion delay and the spread is the skew. The report also
 gives OpenSTA's worst skew of timed paths. It fails on a clock without sinks
 or a database whose sinks hang on unbuffered nets.
+
+Power is measured by ``make power`` on the netlists of one flow stage, the
+final ones for sign-off, at the typical corner. The testbench runs the
+``workload``, ``half_load`` and ``idle_after`` cases with the slice's netlist
+in place of ``u_slice3``, and again with the top's netlist around RTL slices.
+It dumps the gate-level activity over four steady 128-cycle periods of each
+case. OpenROAD reads each dump into the level's database with its parasitics
+and reports the standard-cell power. The cluster figure is the top plus eight
+times slice 3, which holds because every slice serves the same blocks in each
+window, as the SRAM access counts of all eight slices show. Each SRAM counts
+3 mW in a cycle with a read or write and 0.2 mW otherwise. The run fails when
+idle or half load exceeds the specification's limits, or when a dump, report
+or count is missing or does not span its window. Glitch power is left out,
+because the netlists are simulated without delays.
+
+``make reset-x`` simulates the cluster's RTL in Icarus Verilog from an
+all-unknown state, releases both resets after their minimum lengths and checks
+that no control signal of the cluster and its slices is unknown afterwards,
+and that the strip clock and the slices' gated clocks toggle while the slice
+reset pipeline is asserted (R4). Icarus rejects one constant assignment to a
+bit of a variable that ``always_ff`` writes (``broadcast_stage``), which the
+standard allows, so the check compiles a copy of the RTL in which that bit is
+driven from ``always_comb``.
