@@ -92,5 +92,63 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 4,932
      - 28,145
 
+   * - slice_route, clock tree
+     - clock tree
+     - -0.7
+     - -0.7
+     - +7.7
+     -
+     -
+     - 10,006
+     - 77,627
+   * - slice_route, global route
+     - global route
+     - -4.9
+     - -13.1
+     - +7.5
+     - 0
+     -
+     - 10,011
+     - 77,640
+   * - slice_route, detailed route
+     - detailed route
+     - +242.4 (flow's extraction)
+     -
+     - -65.4
+     -
+     - 0
+     - 10,006
+     - 77,640
+   * - signoff_first_pass, slice
+     - full sign-off
+     - -27.0
+     - -204.4
+     - +2.5
+     - 0
+     - 0
+     - 9,938
+     - 77,640
+   * - cluster_clock_tree, placement
+     - placement
+     - +19.6
+     - 0.0
+     -
+     -
+     -
+     - 5,022
+     - 28,115
+   * - cluster_clock_tree, clock tree
+     - clock tree
+     - -244.2
+     - -17,086
+     - -66.8
+     -
+     -
+     -
+     -
+
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
-mutants.rst, ci_trial.rst.
+mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
+signoff_first_pass.rst. The slice's slack from the flow's own extraction and
+from sign-off's differ; sign-off's is the one that counts. Hold is at the fast
+corner unless marked.

@@ -42,3 +42,20 @@ That run passed every step::
 
 No full trial of the final commit was run, so CI as a whole has not been seen
 to pass in one run.
+
+Third trial, one run of the whole CI
+------------------------------------
+
+``.ci/run`` on a fresh clone of commit 71eb0e8 with an empty HOME and only
+PATH, FLOW_HOME and PDK_ROOT in the environment, while other runs shared the
+machine, passed in 18 min 28 s (user time 74 min). The function checks ended
+PARTIAL at the cluster and OPEN at the slice, whose control mutants are
+listed in signoff/pending; the flow part passed with the chain walk in the
+floorplan check::
+
+    OPEN  mutants      1 of 2 items passed, 200 s
+    ci-place: passed
+    check_floorplan: passed on build/mlse_slice/3_1_global.odb
+
+The lock check is not applicable in a clone that has no locked folder beside
+it.
