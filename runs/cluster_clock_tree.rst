@@ -77,3 +77,26 @@ pins, and the register port's crossings lost their hold checks, which only
 compared two asynchronous clocks. The last trial placed the enable register
 of the strip gate away from the gate, so the flow now moves it beside the
 gate. The real run starts from a fresh placement with the final slice views.
+
+Real run
+--------
+
+The cluster's own run (``make groute-mlse_cluster`` with the flow as
+committed after these trials, built on the slice's views from its global
+route) placed at +19.6 ps with no negative slack. After the tree and its
+repairs it stood at -244 ps setup and -67 ps hold (estimated wires). The
+global route finished with no overflow on any layer (M2 32 %, M4 23 % of the
+tracks). Against the routed wires the setup slack fell to -3,546 ps before
+repair, on nets of 117 to 121 fF that placement had buffered for shorter
+routes, and setup repair at global route left -964 ps on 138 endpoints, led
+by ``bist_fail_level``, whose fail flags are gathered from both arms into
+one register in a single cycle. Hold repair then started on 2,122 endpoints
+(-732 ps) and had not finished when the session's runs were stopped, so the
+cluster has no detailed route, GDS or sign-off run.
+
+Moving the core reset synchronizer to the centre was tried twice and taken
+back. The first time it stayed on the west tap (-2,072 ps), and the second
+time, moved before the sinks were shared among the taps, its clock was right
+but its placement repeaters still ran to the west edge and back (-1,149 ps).
+The synchronizer stays where placement puts it, which leaves the -188 ps
+path into the strip gate's enable register that the tree showed before.
