@@ -214,3 +214,13 @@ reset pipeline is asserted (R4). Icarus rejects one constant assignment to a
 bit of a variable that ``always_ff`` writes (``broadcast_stage``), which the
 standard allows, so the check compiles a copy of the RTL in which that bit is
 driven from ``always_comb``.
+
+``make scan-shift`` simulates the gate-level netlists in Icarus Verilog with
+the kit's cell models, in shift mode with ``scan_en`` and ``test_mode`` at 1
+and both clocks at 100 MHz. For each chain it measures the length with a
+marker, holds it to the number of scan flops that the netlist threads from
+``scan_in`` to ``scan_out``, and compares a pseudo-random pattern at the
+output, with the chain's inversions counted. A chain whose output never
+shows the pattern, an unknown on ``scan_out``, a length that differs from the
+netlist or a mismatch fails the run. At the cluster the slices' netlists are
+linked in, so each core chain is checked through both of its slices.
