@@ -123,3 +123,24 @@ proc report_paths {name {count 20}} {
   report_worst_slack -max -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# The functional SDC holds the test controls low by case analysis, and
+# buffer_ports and repair_design leave nets under case analysis alone, which
+# left scan_en and test_mode unbuffered on every scan flop (223 ns of slew at
+# sign-off). They are freed for port buffering and electrical repair, and
+# held again for timing repair.
+set test_controls {scan_en test_mode}
+
+proc free_test_controls {} {
+  unset_case_analysis [get_ports $::test_controls]
+}
+
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports $::test_controls]
+}
+
+proc repair_electrical {} {
+  free_test_controls
+  repair_design -slew_margin 10 -cap_margin 10
+  hold_test_controls
+}

@@ -86,9 +86,15 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# the srams' M4 rails meet the M5 straps that cross them
+# the srams' M4 rails meet M5 straps at a fifth of the core pitch over
+# each sram, tied to the M6 straps above: with only the core's straps, one
+# or two crossed each 8.4 um sram, and the first full sign-off run of the
+# routed slice put the worst static drop, 0.75 % of VDD, on the survivor
+# memory, while no standard cell dropped more than 0.22 %
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

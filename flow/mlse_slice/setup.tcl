@@ -18,7 +18,9 @@ set pin_layer M6
 
 # placement
 set place_density 0.65
-set setup_margin 0
+# the first routed slice met setup at global route (-4.9 ps) and missed
+# it by 27 ps at sign-off, so repair aims 25 ps beyond zero
+set setup_margin 25
 set scan_chains {clk_core 4 0}
 
 # floorplan targets held by the floorplan check

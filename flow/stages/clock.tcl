@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 report_corners 4_1_tree
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -13,6 +13,11 @@ write_verilog $out_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+# one extraction, read back for each corner, or the second corner keeps
+# estimated wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 report_stage 6_final
 report_corners 6_final
 report_paths 6_final

@@ -16,7 +16,7 @@ report_paths 5_1_global_route
 
 # repair against the routed wires, with the touched nets routed again
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
