@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that a case showed, with its fix and
 the test or run that covers it. Rows R1 to R9 come from the first review of
-the plan and R10 to R13 from the second. The status of each covering test or
+the plan and R10 to R13 from the second; R14 and later were found in the
+runs of the flow. The status of each covering test or
 run is kept in the README and in runs/.
 
 .. list-table::
@@ -156,3 +157,34 @@ run is kept in the README and in runs/.
      - The north stripe is 24 um and the south stripe 16 um.
      - cluster global route with no overflow, and the stripes' track use in
        runs/
+   * - R16
+     - The plan brings the clock to the south stripe by branches down the
+       channels from the north taps. Hung on one tap, a local tree took
+       registers 110 um away in the south stripe, and the placer drew the
+       tap's last delay buffer down to them. At the first global route of
+       the cluster that tree's registers were 700 ps later than at the
+       tree, and hold missed by 732 ps.
+     - high
+     - The registers in the south stripe have their own gated and free
+       H-trees, fed by a run down the centre channel, with one delay
+       buffer fewer at each tap. The trunk buffers are legalized and then
+       fixed.
+     - cluster timing after the tree and at global route; clock-tree
+       insertion and skew from the project's own script
+   * - R17
+     - Each SRAM port's clock gate drives the macro's 25 fF clock pin with
+       no buffer between. With the smallest gate the pin saw 389 ps of
+       slew at the slow corner, over the 320 ps limit.
+     - medium
+     - The flow gives the twelve SRAM gates of a slice the four-fold gate
+       before the tree is built.
+     - slice sign-off, electrical class
+   * - R18
+     - Functional mode holds ``scan_en`` and ``test_mode`` by case analysis,
+       and the repair steps skip nets under case analysis, so both drove
+       every scan flop of the slice unbuffered (223 ns of slew).
+     - high
+     - Port buffering and electrical repair run with the test controls
+       free; timing repair holds them again.
+     - slice and cluster sign-off, electrical class; scan shift simulation
+       on the final netlists

@@ -450,7 +450,8 @@ Resets
 through a two-stage synchronizer in their own clock domain. The released core
 reset reaches each slice as a synchronous reset through a pipeline of two
 registers in the west block and one per broadcast stage. The input stage,
-sequencer, output stage and LMS at the centre of the strip take the core reset
+sequencer, output stage, LMS and the strip gate's enable registers at the
+centre of the strip take the core reset
 through one more register, so they enter and leave reset one cycle after the
 west block. This register keeps the 900 um from the west block out of the
 reset's fan-out. Every flip-flop other than the synchronizers has a
@@ -564,10 +565,16 @@ H-tree to a tap over the middle of every slice, so that every tap has the same
 wire length and buffer depth. A tap drives its slice's clock pin directly.
 The top's registers near the slice hang behind six further buffers and a
 local tree, because the slice's timing view places its own registers about
-330 ps behind its clock pin. The local trees run down the channels to the
-south stripe. The free branch serves the input stage, sequencer, LMS, output
-stage and registers and has taps only where these lie. Its first two buffers
-stand in for the delay of the strip gate.
+330 ps behind its clock pin. The registers in the south stripe have trees of
+their own: from the gate, and from the free branch, a run of buffers goes
+down the channel at the centre of the strip to the south stripe, and a
+one-sided H-tree there reaches a tap under the middle of every slice. Each
+south tap drives five delay buffers instead of six, since the run down adds
+about one trunk stage and the south trees are smaller. A local tree thus
+stays within one stripe. The free branch serves the input stage, sequencer,
+LMS, output stage and registers and has taps only where these lie. Its first
+two buffers stand in for the delay of the strip gate. The trunk buffers are
+fixed in place once legalized.
 
 The gate sits at the centre rather than at the west edge because the strip
 takes more than a cycle of insertion delay. The gate's enable comes from the

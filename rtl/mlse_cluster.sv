@@ -56,7 +56,7 @@ module mlse_cluster (
 
   clock_control u_clock_control (
     .clk_core      (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (centre_rst_n),
     .test_mode     (test_mode),
     .word_in_stage (input_busy),
     .in_flight     (in_flight),

@@ -1,6 +1,20 @@
 # hold margin for the repairs after the tree
 set hold_margin 5
 
+# Setup repair at the cluster keeps the buffers on its long wires: in a
+# placement run its buffer removal took a 600 um net from the reset
+# control to the register file down to one unbuffered wire, from -295 to
+# -682 ps. This file is read by the tree and global-route stages, whose
+# setup repairs then run with -skip_buffer_removal; the placement stage
+# passes the flag itself.
+if {![llength [info commands repair_timing_with_removal]]} {
+  rename repair_timing repair_timing_with_removal
+  proc repair_timing {args} {
+    if {"-setup" in $args} { lappend args -skip_buffer_removal }
+    uplevel 1 [list repair_timing_with_removal {*}$args]
+  }
+}
+
 # clk_core enters at the middle of the west edge, and one trunk carries it
 # along the north stripe to the centre of the strip. There the strip gate
 # splits it into a gated and a free branch, each a one-sided H-tree to a tap
@@ -24,6 +38,19 @@ set trunk_spacing 120.0
 set gated_trunk_y 126.0
 set free_trunk_y 114.0
 
+# The registers in the south stripe get trees of their own: a run down the
+# centre channel from the gate (and from the free branch) to the south
+# stripe, and a one-sided H-tree there like the north one. Hung on the
+# north taps, their local trees crossed the slices' height in the channels,
+# and at global route such a tap's tree was 700 ps later than at the tree
+# (first cluster global route). The run down costs about one trunk stage, and
+# the south trees are smaller, so their taps take fewer delay buffers.
+set gated_south_y 8.0
+set free_south_y 4.0
+set delay_buffers_south 5
+# sinks below this height (um) are taken from the south taps
+set south_limit 62.0
+
 proc trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -38,6 +65,7 @@ proc trunk_cell {name x y input_net {master ""}} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   $inst setPlacementStatus PLACED
+  set ::trunk_location([$inst getName]) [$inst getLocation]
   [$inst findITerm A] connect $input_net
   set output [trunk_net ${name}_clk]
   [$inst findITerm Y] connect $output
@@ -51,6 +79,16 @@ proc trunk_run {name input_net x0 x1 y} {
   set net $input_net
   for {set step 1} {$step <= $count} {incr step} {
     set net [trunk_cell ${name}_$step [expr {$x0 + ($x1 - $x0) * $step / double($count)}] $y $net]
+  }
+  return $net
+}
+
+# a buffer at y0 and repeaters down to y1 at x, the last one at y1
+proc trunk_down {name input_net x y0 y1} {
+  set count [expr {max(1, int(ceil(abs($y1 - $y0) / $::trunk_spacing)))}]
+  set net [trunk_cell ${name}_0 $x $y0 $input_net]
+  for {set step 1} {$step <= $count} {incr step} {
+    set net [trunk_cell ${name}_$step $x [expr {$y0 + ($y1 - $y0) * $step / double($count)}] $net]
   }
   return $net
 }
@@ -128,17 +166,27 @@ proc build_clock_tree {} {
   if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
 
 
-  # sinks by tap; the free branch leaves out taps without sinks
+  # sinks by tap and side; a branch leaves out taps without sinks. The
+  # slices' clock pins and the gate's enable register stay on the north taps.
   set gated_sinks [clock_sinks $gated_net]
   set free_sinks {}
   foreach iterm [clock_sinks $port_net] {
     if {[$iterm getInst] ne $gate} { lappend free_sinks $iterm }
   }
   foreach sinks [list $gated_sinks $free_sinks] kind {gated free} {
-    set by_tap($kind) [lrepeat [llength $taps] {}]
+    foreach side {north south} {
+      set by_tap($kind,$side) [lrepeat [llength $taps] {}]
+    }
     foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set side north
+      if {![[$inst getMaster] isBlock] && ![string match u_clock_control.enable_root* [$inst getName]] &&
+          ([$box yMin] + [$box yMax]) / 2.0 / $micron < $::south_limit} {
+        set side south
+      }
       set index [nearest_tap $iterm $taps]
-      lset by_tap($kind) $index [concat [lindex $by_tap($kind) $index] [list $iterm]]
+      lset by_tap($kind,$side) $index [concat [lindex $by_tap($kind,$side) $index] [list $iterm]]
     }
   }
   foreach iterm [concat $gated_sinks $free_sinks] {
@@ -153,38 +201,74 @@ proc build_clock_tree {} {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $trunk
   $gate setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round($::gated_trunk_y * $micron)}]
-  set gated_start [trunk_cell trunk_gated_root [expr {$centre + 4.0}] $::gated_trunk_y $gated_net]
+  set start(gated,north) [trunk_cell trunk_gated_root [expr {$centre + 4.0}] $::gated_trunk_y $gated_net]
   set free_start [trunk_cell trunk_free_root_0 [expr {$centre + 2.0}] $::free_trunk_y $trunk]
-  set free_start [trunk_cell trunk_free_root_1 [expr {$centre + 4.0}] $::free_trunk_y $free_start]
+  set start(free,north) [trunk_cell trunk_free_root_1 [expr {$centre + 4.0}] $::free_trunk_y $free_start]
+
+  # the runs down the centre channel to the south stripe
+  set start(gated,south) [trunk_down trunk_gated_down $gated_net [expr {$centre - 1.0}] \
+    [expr {$::gated_trunk_y - 4.0}] $::gated_south_y]
+  set start(free,south) [trunk_down trunk_free_down $free_start [expr {$centre + 1.0}] \
+    [expr {$::free_trunk_y - 4.0}] $::free_south_y]
 
   set leaf_nets {}
-  foreach kind {gated free} start [list $gated_start $free_start] y [list $::gated_trunk_y $::free_trunk_y] {
-    set used {}
-    foreach tap $taps sinks $by_tap($kind) {
-      if {[llength $sinks]} { lappend used $tap }
-    }
-    foreach leaf [trunk_tree trunk_$kind $start $centre $y $taps $used] {
-      lassign $leaf tap net
-      set sinks [lindex $by_tap($kind) [lsearch -real $taps $tap]]
-      set delayed $net
-      for {set step 1} {$step <= $::delay_buffers} {incr step} {
-        set delayed [trunk_cell [$net getName]_delay_$step [expr {$tap + 0.6 * $step}] [expr {$y - 2.0}] $delayed \
-          $::delay_buffer]
+  foreach kind {gated free} {
+    foreach side {north south} {
+      if {$side eq "north"} {
+        set y [set ::${kind}_trunk_y]
+        set buffers $::delay_buffers
+      } else {
+        set y [set ::${kind}_south_y]
+        set buffers $::delay_buffers_south
       }
-      set early 0
-      foreach iterm $sinks {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [string match u_clock_control.enable_root* [$inst getName]]} {
-          $iterm connect $net
-          incr early
-        } else {
-          $iterm connect $delayed
+      set used {}
+      foreach tap $taps sinks $by_tap($kind,$side) {
+        if {[llength $sinks]} { lappend used $tap }
+      }
+      if {![llength $used]} {
+        puts "clock: no $kind sinks in the $side stripe"
+        continue
+      }
+      foreach leaf [trunk_tree trunk_${kind}_$side $start($kind,$side) $centre $y $taps $used] {
+        lassign $leaf tap net
+        set sinks [lindex $by_tap($kind,$side) [lsearch -real $taps $tap]]
+        set delayed $net
+        for {set step 1} {$step <= $buffers} {incr step} {
+          set delayed [trunk_cell [$net getName]_delay_$step [expr {$tap + 0.6 * $step}] [expr {$y - 2.0}] $delayed \
+            $::delay_buffer]
         }
+        set early 0
+        foreach iterm $sinks {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] || [string match u_clock_control.enable_root* [$inst getName]]} {
+            $iterm connect $net
+            incr early
+          } else {
+            $iterm connect $delayed
+          }
+        }
+        lappend leaf_nets [$delayed getName]
+        puts [format "clock: %s %s tap at %.1f um with %d sinks, %d of them ahead of the delay" $kind $side $tap \
+          [llength $sinks] $early]
       }
-      lappend leaf_nets [$delayed getName]
-      puts [format "clock: %s tap at %.1f um with %d sinks, %d of them ahead of the delay" $kind $tap [llength $sinks] $early]
     }
   }
+
+  # the trunk on legal sites, then fixed: at the first global route the
+  # placer had moved the last delay buffer of every gated tap 110 um down
+  # into the south stripe, 700 ps away from its tap
+  detailed_placement
+  set moved 0.0
+  foreach inst $::trunk_cells {
+    set inst_name [$inst getName]
+    set wanted_location $::trunk_location($inst_name)
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $wanted_location 0]) + abs($y - [lindex $wanted_location 1])) / double($micron)}]
+    set moved [expr {max($moved, $distance)}]
+    if {$distance > 5.0} { error "clock: legalization moved $inst_name by $distance um" }
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "clock: trunk legalized, no buffer moved more than %.2f um" $moved]
 
   # repair and timing leave the trunk alone
   foreach inst $::trunk_cells {
