@@ -11,6 +11,14 @@ if {![llength [info commands repair_timing_with_removal]]} {
   rename repair_timing repair_timing_with_removal
   proc repair_timing {args} {
     if {"-setup" in $args} { lappend args -skip_buffer_removal }
+    # hold repair at global route had not ended after 40 minutes on 521
+    # endpoints (input-stage registers whose hold and setup pull against
+    # each other), so at the cluster hold is repaired after the tree only,
+    # and what global route adds is left to the routed database
+    if {"-hold" in $args && [file tail [info script]] eq "groute.tcl"} {
+      puts "clock: hold repair at global route left out at the cluster"
+      return
+    }
     uplevel 1 [list repair_timing_with_removal {*}$args]
   }
 }
