@@ -146,9 +146,36 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      -
      -
+   * - second_pass, slice
+     - full sign-off
+     - +12.8
+     - 0.0
+     - +3.8
+     - 0
+     - 0
+     - 10,025
+     - 78,327
+   * - second_pass, cluster
+     - global route
+     - -399.0
+     - -5,849
+     - -110.8
+     - 0
+     -
+     -
+     - 34,412
+   * - second_pass, cluster
+     - final (flow extraction)
+     - -386.6
+     - -6,195
+     - -159.7
+     - 0
+     - 0
+     -
+     - 34,412
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
-signoff_first_pass.rst. The slice's slack from the flow's own extraction and
+signoff_first_pass.rst, second_pass.rst. The slice's slack from the flow's own extraction and
 from sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.
