@@ -247,6 +247,23 @@ def overlap():
     return traffic, control_word(False, 6), tap_words(MEMORY_TAPS_X) + tap_words(MEMORY_TAPS)
 
 
+# The reader fetches lanes 0 to 2 of window word 4 at step 24 and lanes 3 to
+# 5 three cycles later. With 23 invalid cycles after the marker, word 4 is
+# captured between the two reads. Its lanes 0 to 2 are zero, because the
+# capture does not yet hold them at the first read.
+def late_words():
+    traffic = Traffic(11)
+    for _ in range(3):
+        traffic.block()
+    traffic.word(marker=True)
+    traffic.idle(23)
+    line_lanes = [[line.next()[1] for _ in range(3)] for line in traffic.lines]
+    traffic.symbols([(0, 0)] * 3 + line_lanes[0], [(0, 0)] * 3 + line_lanes[1])
+    traffic.block(words=BLOCK_WORDS - 2, marker=False)
+    traffic.idle(40)
+    return traffic, control_word(True, 4), NOMINAL_REGISTERS
+
+
 def tap_race():
     traffic = Traffic(9)
     traffic.block()
@@ -279,6 +296,7 @@ CASES = {
     "lms_step": lms_step,
     "tap_race": tap_race,
     "overlap": overlap,
+    "late_words": late_words,
 }
 
 CHECKS = {

@@ -208,3 +208,124 @@ As a spot check, every remaining survivor of both draws also passed a case
 with 16 invalid cycles after each marker and three cases of random traffic
 with markers at random words, cases that were not kept. No RTL fault was
 found.
+
+Late words of the last block
+----------------------------
+
+The reader of a window fetches window word w from buffer A at step 6w and
+from buffer B at step 6w + 3, where step 0 is the cycle of ``seq_block`` at
+the engine, and it skips a fetch whose word is not yet counted as captured.
+A block that another block follows has at most 16 invalid cycles before the
+next marker, so its words are counted at least five cycles before their
+fetches. The last block of traffic may spread its words over all 32 cycles
+before the timeout. With 22 to 24 invalid cycles after its marker, window
+word 4 is counted between its two fetches. Mutant 95, whose B fetch no
+longer loads ``raddr``, then takes lanes 3 to 5 of word 4 from the address
+of word 3.
+
+The new case ``late_words`` builds this on slice 3 with 23 invalid cycles.
+The ``gap_single`` run plays it third, after a core reset, because the bench
+already has the twelve runs that signoff allows, so no run was added and the
+plusargs lists are unchanged. On a local build of signoff's mutant bench the
+case passes without a mutant and fails with mutant 95::
+
+    BENCH FAIL gap_single: late_words cycle 247: expected dec_valid 1 dec_data 55c9695b6696,
+    got dec_valid 1 dec_data 0c29695b6696
+
+The same timing shows the unmutated RTL departing from the specification.
+The specification (Block schedule) keeps every word that arrives in the 32
+cycles after the last marker, and the model does so. The RTL gives zeros
+for the lanes whose fetch came before the word was counted. Variants of the
+case with random symbols in every lane of word 4 were run once on the
+unmutated RTL and were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invalid cycles after the marker
+     - Unmutated RTL
+   * - 21
+     - passes
+   * - 22 and 24
+     - fails, lanes 0 to 2 of word 4 read as zero
+   * - 25
+     - fails, word 4 reads as zero
+   * - 27
+     - fails, words 4 and 5 read as zero (at least)
+
+``late_words`` therefore holds lanes 0 to 2 of word 4 at zero in both
+polarizations. The departure is open. The RTL is unchanged, and either the
+reader must wait for late words or the specification must bound the
+invalid cycles inside a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Before
+     - After
+     - Bar
+   * - ``mlse_slice``, all modules
+     - 30 of 30 (100 %)
+     - 30 of 30 (100 %)
+     - 26 (85 %)
+   * - ``mlse_slice``, control logic
+     - 13 of 20 (65 %)
+     - 14 of 20 (70 %)
+     - 14 (70 %)
+
+From ``signoff run signoff/mlse_slice.toml --only mutants -j 2`` (267 s)::
+
+    all      pass  100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control  pass  70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+    pending/control  fail  nothing fails under the pending row mlse_slice:mutants:control: remove the row
+
+The bench check passes at both levels with the case added (30 s for the
+slice and 35 s for the cluster, build included). The cluster's mutants and
+the coverage of both levels were not rerun.
+
+The six remaining survivors were worked through the RTL against every input
+sequence that the sequencer can produce, including cancels, reuse of a half,
+first windows, BIST and a core reset in mid-traffic. None was checked by a
+formal tool.
+
+Mutant 91 resets ``last_half`` to 0, so the first window after a reset takes
+half 1. Every reset register of the capture and the reader then holds the
+mirror image of its unmutated value, with halves 0 and 1 exchanged. The
+registers without a reset (``waddr``, ``wdata``, ``raddr``, ``next_half``,
+``half``) are written before they are used, and the reader fetches only
+words counted since the reset, so no buffer contents from before the reset
+reach a sample. The mutant is equivalent.
+
+Mutant 96 holds the capture's write enable high. Each cycle then rewrites
+the last captured word with its own data. Only BIST writes the buffer
+otherwise, and it holds the ports while it runs. After BIST, traffic
+resumes with a first block, whose capture restarts the count of its half,
+so the words that BIST left are never fetched. The mutant changes only
+power. It breaks the specification's rule that SRAM enables are low in
+every idle cycle (Memories), which the bench cannot see because signoff's
+bench does not reach inside ``dut``.
+
+Mutant 98 writes ``first_window[0]`` at every capture start. The flag is
+read only for window words 0 to 2, up to step 15 of a block. A capture start
+in half 1 on the same engine comes at least 125 cycles after the block start
+of the window in half 0, and half 0's own next capture start rewrites the
+flag before it is read again. The mutant is equivalent.
+
+Mutant 99 inverts ``lead_load``, so ``lead`` takes ``sample_lead`` one cycle
+later than intended and in every other cycle. ``sample_lead`` is loaded at
+step 4 and held until step 4 of the engine's next block, at least 128 cycles
+later, and ``lead`` is read only by the window load at step 7. The mutant
+changes only power.
+
+Mutant 100 stops a cancelled window's half from being reused, so the next
+first window takes the half of the engine's previous window. The earliest
+such start is 7 x 16 + 17 = 129 cycles after that window's ``seq_block``,
+in the cycle of its last fetch (word 21 from B at step 129), which still
+sees the old count. ``overlap`` builds this timing. The mutant is
+equivalent at the sequencer's minimum spacing.
+
+Mutant 110 writes the survivor SRAM at every step. Steps 4w to 4w + 2 write
+partial words to word w of the block's own half, which step 4w + 3
+overwrites, while the traceback reads the other half. The mutant changes
+only power.
