@@ -4,8 +4,8 @@ Second pass of both levels
 The slice was rerun from its floorplan at commit 81d6baf with the fixes for
 the four classes that its first sign-off failed, and the cluster from
 synthesis at b7e58e4 and 01eb437 with new clock trees. The slice's full
-``signoff run`` was made on its final database; the cluster reached its
-final database and GDS, and its sign-off has not run.
+``signoff run`` was made on its final database, and the cluster's was
+started on its final database and GDS.
 
 Slice
 -----
@@ -118,9 +118,39 @@ endpoints and is now left out at the cluster; the detailed route (8
 threads, 91 minutes, 17 GB peak) ended with 0 violations. The worst setup
 paths end on the merge stages' BIST fail registers.
 
-Not run
--------
+Cluster sign-off
+----------------
 
-The cluster's full sign-off, its views, the flat timing of both netlists,
-and scan shift, Vt mix and power on the final netlists have not run on this
-pass. The ECO stage has not run.
+A full ``signoff run`` of the cluster was started on the final database,
+built with the flow of commit 01eb437. At the time of this record these checks had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, equiv, parasitics, corners, macros,
+       rtl, bench (16), coverage, power, constrained, exceptions, sdc
+     - pass
+   * - structure
+     - fail: 16 unread ``reg_wdata`` bits not listed under [[allow]]
+   * - grid
+     - fail: 440 supply pins of the 220 trunk buffers on no net (they are
+       made dont_touch before ``global_connect``)
+   * - electrical
+     - fail: 115 pins over the slew limit at SS, worst ``trunk_8/A`` 1.34 ns
+   * - slack
+     - fail: setup -387 ps (SS, 135 endpoints, to ``arm_bist_fail[18]`` from a
+       merge stage's reset register), hold -164 ps (FF, 636 endpoints, led by
+       ``sym_valid`` into the input stage)
+   * - crossings
+     - fail: the [[crossing]] entries name the RTL's hierarchical registers,
+       while the final netlist names them flat (``bist_done_level``,
+       ``request``, ``served`` and others)
+   * - clocks
+     - fail: port-register skew 89 ps against 56 ps (input stage), clock
+       slew 191 ps against 60 ps on 113 pins
+
+DRC, LVS, IR, routing, gatesim and mutants had not ended. The cluster's
+views, the flat timing of both netlists, and scan shift, Vt mix and power on
+the final netlists have not run on this pass. The ECO stage has not run.
