@@ -130,7 +130,8 @@ built with the flow of commit 01eb437. At the time of this record these checks h
    * - Check
      - Result
    * - lock, design, size, placement, equiv, parasitics, corners, macros,
-       rtl, bench (16), coverage, power, constrained, exceptions, sdc
+       rtl, bench (16), coverage, power, constrained, exceptions, sdc,
+       gatesim (24), LVS, routing, mutants (all and control)
      - pass
    * - structure
      - fail: 16 unread ``reg_wdata`` bits not listed under [[allow]]
@@ -151,6 +152,6 @@ built with the flow of commit 01eb437. At the time of this record these checks h
      - fail: port-register skew 89 ps against 56 ps (input stage), clock
        slew 191 ps against 60 ps on 113 pins
 
-DRC, LVS, IR, routing, gatesim and mutants had not ended. The cluster's
+DRC and IR had not ended. The cluster's
 views, the flat timing of both netlists, and scan shift, Vt mix and power on
 the final netlists have not run on this pass. The ECO stage has not run.
