@@ -188,3 +188,33 @@ run is kept in the README and in runs/.
        free; timing repair holds them again.
      - slice and cluster sign-off, electrical class; scan shift simulation
        on the final netlists
+   * - R19
+     - The plan builds the top on the partition's views from its global
+       route. Those views put the slice's registers 237 to 311 ps behind
+       its clock pin (slow corner), the routed slice's views 175 to 251 ps,
+       so a top balanced to the first is about 60 ps late against the
+       slice at sign-off.
+     - medium
+     - The cluster is built on the views of the routed slice, and its
+       registers hang behind four delay buffers after the slice's tap.
+     - cluster sign-off, slack class; flat timing of both netlists
+   * - R20
+     - The tree builder balances each tap's local tree alone. Taps with
+       few registers were up to 110 ps early at global route, and the port
+       registers, spread over gated and free taps, missed the port skew
+       bar (89 ps against 56) and hold at the symbol inputs (-164 ps).
+     - high
+     - After the local trees, each early tap takes further delay buffers
+       by its measured mean arrival (within about 20 ps).
+     - cluster sign-off, clocks and slack classes
+   * - R21
+     - The trunk and the gated tree shared one row under the symbol pins
+       at the centre of the north edge; global route took the trunk's
+       last segment 500 um round through the south stripe (1.34 ns of slew
+       at the strip gate). The register port's leaf buffers stood 90 um
+       from their registers in a channel (191 ps of clock slew).
+     - high
+     - The trunk, gated and free trees each have a row of their own below
+       the pins' corner; ``clk_reg`` leaves get a buffer at their
+       registers' centre.
+     - cluster sign-off, electrical and clocks classes

@@ -562,30 +562,46 @@ Clock tree
 carries it along the north stripe to the centre of the strip, where the strip
 gate stands. From there a gated and a free branch each spread as a one-sided
 H-tree to a tap over the middle of every slice, so that every tap has the same
-wire length and buffer depth. A tap drives its slice's clock pin directly.
-The top's registers near the slice hang behind six further buffers and a
-local tree, because the slice's timing view places its own registers about
-330 ps behind its clock pin. The registers in the south stripe have trees of
-their own: from the gate, and from the free branch, a run of buffers goes
-down the channel at the centre of the strip to the south stripe, and a
-one-sided H-tree there reaches a tap under the middle of every slice. Each
-south tap drives five delay buffers instead of six, since the run down adds
-about one trunk stage and the south trees are smaller. A local tree thus
-stays within one stripe. The free branch serves the input stage, sequencer,
-LMS, output stage and registers and has taps only where these lie. Its first
-two buffers stand in for the delay of the strip gate. The trunk buffers are
-fixed in place once legalized.
+wire length and buffer depth. The trunk, the gated tree and the free tree
+each run in a row of their own in the north stripe (118, 122 and 114 um),
+below the corner where the symbol pins enter at the north edge. A tap drives
+its slice's clock pin directly. The top's registers near the slice hang
+behind four further buffers and a local tree, because the routed slice's
+timing view places its own registers 175 to 251 ps behind its clock pin at
+the slow corner. The registers in the south stripe have trees of their own:
+from the gate, and from the free branch, a run of buffers goes down the
+channel at the centre of the strip to the south stripe, and a one-sided
+H-tree there reaches a tap under the middle of every slice. Each south tap
+drives three delay buffers instead of four, since the run down adds about one
+trunk stage and the south trees are smaller. A local tree thus stays within
+one stripe. The free branch serves the input stage, sequencer, LMS, output
+stage and registers and has taps only where these lie. Its first two buffers
+stand in for the delay of the strip gate. The trunk buffers are fixed in
+place once legalized.
+
+The tree builder balances each tap's local tree alone, so a tap with few
+registers reaches them earlier than a full one. Once the local trees are
+built, each tap whose registers' mean arrival lies more than half a delay
+buffer before the latest tap's takes as many more delay buffers as the
+difference holds, which brings the taps' means within about 20 ps of each
+other. The port registers, spread over gated and free taps, then share one
+latency within the port skew bar.
 
 The gate sits at the centre rather than at the west edge because the strip
 takes more than a cycle of insertion delay. The gate's enable comes from the
 sequencer and the input stage at the centre, and from there a path back to a
 gate clocked at the west edge would have to cross that insertion delay within
-one cycle. The enable register beside the gate is clocked from its tap ahead
-of the six buffers, which leaves its path to the gate most of a cycle.
+one cycle. The enable register stands beside the gate on the delayed clock
+like any other register; its path to the gate, whose clock is taken from the
+trunk's end, keeps about a quarter of a cycle. Clocked from the tap itself,
+its scan output would reach the next register of its chain 270 ps early.
 
 The slice has one tree from its clock pin at the middle of its north edge,
 through the engines' gates to the flip-flops and the SRAMs' gated clocks.
-``clk_reg`` has a small tree of its own.
+``clk_reg`` has a small tree of its own. Its registers sit in a channel
+beside the register file, where the tree builder places no buffer, so each
+of its leaf nets whose registers lie more than 30 um from the driver gets a
+buffer at their centre.
 
 Scan
 ----

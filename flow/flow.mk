@@ -15,14 +15,10 @@ CLUSTER := $(BUILD_ROOT)/mlse_cluster
 SLICE_VIEWS := $(SLICE)/views/mlse_slice.lef $(SLICE)/views/mlse_slice_slow.lib \
   $(SLICE)/views/mlse_slice_typical.lib $(SLICE)/views/mlse_slice_fast.lib
 
-# the cluster is built on the slice's views from its global route, so that it
-# need not wait for the slice's detailed route; sign-off and the hand-off
-# read the views of the routed slice. The cluster's stages find the early
-# views through a build root of their own.
-EARLY_ROOT := $(BUILD_ROOT)/early
-SLICE_EARLY_VIEWS := $(EARLY_ROOT)/mlse_slice/views/mlse_slice.lef $(EARLY_ROOT)/mlse_slice/views/mlse_slice_slow.lib \
-  $(EARLY_ROOT)/mlse_slice/views/mlse_slice_typical.lib $(EARLY_ROOT)/mlse_slice/views/mlse_slice_fast.lib
-level_env = $(if $(filter mlse_cluster,$(1)),BUILD_ROOT=$(EARLY_ROOT))
+# the cluster is built on the views of the routed slice: those written at
+# the slice's global route put its registers about 60 ps further behind its
+# clock pin (slow corner) than the routed slice does, and a top balanced to
+# them is off by as much at sign-off (second pass of both levels)
 
 .PHONY: flow-force synth floorplan place views ci-place check-floorplan images \
   synth-mlse_slice floorplan-mlse_slice place-mlse_slice views-mlse_slice views-mlse_cluster handoff \
@@ -53,7 +49,7 @@ flow-force:
 .PRECIOUS: $(BUILD_ROOT)/%/synth.sum $(BUILD_ROOT)/%/floorplan.sum $(BUILD_ROOT)/%/place.sum \
   $(BUILD_ROOT)/%/clock.sum $(BUILD_ROOT)/%/synth.v $(BUILD_ROOT)/%/2_floorplan.odb $(BUILD_ROOT)/%/3_place.odb \
   $(BUILD_ROOT)/%/4_cts.odb $(BUILD_ROOT)/%/groute.sum $(BUILD_ROOT)/%/route.sum $(BUILD_ROOT)/%/final.sum \
-  $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb $(SLICE)/early_views.sum \
+  $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb\
   $(BUILD_ROOT)/%/eco.sum $(BUILD_ROOT)/%/5_3_eco.odb
 
 define flow_stamp
@@ -95,12 +91,12 @@ $(SLICE)/floorplan.sum: $(SLICE)/synth.v flow-force
 	$(call flow_stamp,$(SLICE)/synth.v $(FLOW_OPENROAD) flow/stages/floorplan.tcl flow/mlse_slice/setup.tcl \
 	  flow/mlse_slice/floorplan.tcl constraints/mlse_slice.func.sdc)
 
-$(CLUSTER)/floorplan.sum: $(CLUSTER)/synth.v $(SLICE_EARLY_VIEWS) flow-force
-	$(call flow_stamp,$(CLUSTER)/synth.v $(SLICE_EARLY_VIEWS) $(FLOW_OPENROAD) flow/stages/floorplan.tcl \
+$(CLUSTER)/floorplan.sum: $(CLUSTER)/synth.v $(SLICE_VIEWS) flow-force
+	$(call flow_stamp,$(CLUSTER)/synth.v $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/stages/floorplan.tcl \
 	  flow/mlse_cluster/setup.tcl flow/mlse_cluster/floorplan.tcl constraints/mlse_cluster.func.sdc)
 
 $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/floorplan.sum
-	$(call flow_run,$*,floorplan,$(call level_env,$*),$(call openroad_stage,floorplan))
+	$(call flow_run,$*,floorplan,,$(call openroad_stage,floorplan))
 
 # placement with repair
 $(BUILD_ROOT)/%/place.sum: $(BUILD_ROOT)/%/2_floorplan.odb flow-force
@@ -108,7 +104,7 @@ $(BUILD_ROOT)/%/place.sum: $(BUILD_ROOT)/%/2_floorplan.odb flow-force
 	  flow/$*/eco.tcl constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/place.sum
-	$(call flow_run,$*,place,$(call level_env,$*),$(call openroad_stage,place))
+	$(call flow_run,$*,place,,$(call openroad_stage,place))
 
 # slice views for the top: the abstract, and one timing model a corner,
 # each written in a session of its own
@@ -119,14 +115,6 @@ $(SLICE)/views/mlse_slice_%.lib: $(SLICE)/views.sum
 	$(call flow_run,mlse_slice,views_$*,CORNER=$*,$(call openroad_stage,views))
 
 $(SLICE)/views/mlse_slice.lef: $(SLICE)/views/mlse_slice_slow.lib
-
-$(SLICE)/early_views.sum: $(SLICE)/5_1_grt.odb flow-force
-	$(call flow_stamp,$(SLICE)/groute.sum $(FLOW_OPENROAD) flow/stages/views.tcl constraints/mlse_slice.func.sdc)
-
-$(EARLY_ROOT)/mlse_slice/views/mlse_slice_%.lib: $(SLICE)/early_views.sum
-	$(call flow_run,mlse_slice,early_views_$*,CORNER=$* VIEW_STAGE=5_1_grt VIEW_DIR=$(EARLY_ROOT)/mlse_slice/views,$(call openroad_stage,views))
-
-$(EARLY_ROOT)/mlse_slice/views/mlse_slice.lef: $(EARLY_ROOT)/mlse_slice/views/mlse_slice_slow.lib
 
 # the cluster's own views, for the chip
 CLUSTER_VIEWS := $(CLUSTER)/views/mlse_cluster.lef $(CLUSTER)/views/mlse_cluster_slow.lib \
@@ -179,7 +167,7 @@ $(BUILD_ROOT)/%/clock.sum: $(BUILD_ROOT)/%/3_place.odb flow-force
 	  flow/$*/clock.tcl constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/clock.sum
-	$(call flow_run,$*,clock,$(call level_env,$*),$(call openroad_stage,clock))
+	$(call flow_run,$*,clock,,$(call openroad_stage,clock))
 
 clock-mlse_slice: $(SLICE)/4_cts.odb
 clock-mlse_cluster: $(CLUSTER)/4_cts.odb
@@ -194,13 +182,13 @@ $(BUILD_ROOT)/%/groute.sum: $(BUILD_ROOT)/%/4_cts.odb flow-force
 	  flow/$*/clock.tcl constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/groute.sum
-	$(call flow_run,$*,groute,$(call level_env,$*),$(call openroad_stage,groute))
+	$(call flow_run,$*,groute,,$(call openroad_stage,groute))
 
 $(BUILD_ROOT)/%/route.sum: $(BUILD_ROOT)/%/5_1_grt.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/groute.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/route.tcl)
 
 $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
-	$(call flow_run,$*,route,$(call level_env,$*),$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/route.tcl)
+	$(call flow_run,$*,route,,$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/route.tcl)
 
 # final database, netlist and DEF, then the GDS streamed by the flow's
 # klayout script with the kit's cells (and the slice's GDS at the top)
@@ -211,13 +199,13 @@ $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 	  flow/$*/clock.tcl constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
-	$(call flow_run,$*,eco,$(call level_env,$*),$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/eco.tcl)
+	$(call flow_run,$*,eco,,$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/stages/eco.tcl)
 
 $(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/final.sum
-	$(call flow_run,$*,final,$(call level_env,$*),$(call openroad_stage,final))
+	$(call flow_run,$*,final,,$(call openroad_stage,final))
 
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3

@@ -180,13 +180,19 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# each routed wire is read segment by segment with odb's wire decoder
+set decoder [odb::dbWireDecoder]
+set segment_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_signals }
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op in $segment_ops && [[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_signals }
     }
   }
   foreach swire [$net getSWires] {

@@ -32,13 +32,18 @@ reason = "asserted asynchronously, released through reset_sync in its own domain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_file.served", "u_register_port.bist_pulse", "u_bist_control.done", "u_bist_control.fail"]
+from = ["request", "served", "bist_pulse", "bist_done_level", "bist_fail_level"]
 reason = "handshake levels of the register port and the BIST request and result, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_wdata", "u_register_file.served_rdata"]
+from = ["request_write", "request_address", "request_wdata", "served_rdata"]
 reason = "held by the four-phase handshake while the request or acknowledge level crosses"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field lies in bits 31:16 of any register (Interface description, Registers); the register port keeps bits 15:0 of the write data"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,19 +6,14 @@ set hold_margin 5
 # control to the register file down to one unbuffered wire, from -295 to
 # -682 ps. This file is read by the tree and global-route stages, whose
 # setup repairs then run with -skip_buffer_removal; the placement stage
-# passes the flag itself.
+# passes the flag itself. Hold repair at global route, left out at the
+# second pass after it had not ended in 40 minutes on 521 endpoints, runs
+# again now that the taps are balanced (after the tree's repair the worst
+# hold miss was 18 ps, against 59 ps at the second pass).
 if {![llength [info commands repair_timing_with_removal]]} {
   rename repair_timing repair_timing_with_removal
   proc repair_timing {args} {
     if {"-setup" in $args} { lappend args -skip_buffer_removal }
-    # hold repair at global route had not ended after 40 minutes on 521
-    # endpoints (input-stage registers whose hold and setup pull against
-    # each other), so at the cluster hold is repaired after the tree only,
-    # and what global route adds is left to the routed database
-    if {"-hold" in $args && [file tail [info script]] eq "groute.tcl"} {
-      puts "clock: hold repair at global route left out at the cluster"
-      return
-    }
     uplevel 1 [list repair_timing_with_removal {*}$args]
   }
 }
@@ -35,15 +30,25 @@ if {![llength [info commands repair_timing_with_removal]]} {
 # stripe.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 
-# the slice's view puts its registers about 330 ps behind its clock pin,
-# and a tap's local tree takes about 130 ps, so the top's registers hang
-# behind six buffers of about 27 ps each after the tap that drives the
-# slice pin; the strip gate's enable register stays on the tap itself,
-# which leaves its path to the gate, clocked at the centre, most of a cycle
+# the routed slice's view puts its registers 175 to 251 ps behind its clock
+# pin at the slow corner (rising edge; the view from the slice's global
+# route had 237 to 311), and a tap's local tree takes about 130 ps, so the
+# top's registers hang behind four buffers of about 26 ps each after the
+# tap that drives the slice pin. The strip gate's enable register hangs
+# there too: on the tap itself, its scan output reached the next register
+# of its chain 270 ps early (hold at the fast corner), and behind the delay
+# its path to the gate, which is clocked at the centre, keeps a quarter of
+# a cycle.
 set delay_buffer BUFx4_ASAP7_75t_L
-set delay_buffers 6
+set delay_buffers 4
 set trunk_spacing 120.0
-set gated_trunk_y 126.0
+# Each trunk has a row of its own in the north stripe. On the second pass
+# the trunk and the gated tree shared the row at 126 um, under the symbol
+# pins at the centre of the north edge, and global route took the trunk's
+# last segment 500 um round through the south stripe (1.34 ns of slew at
+# the strip gate's input); the rows now keep clear of the pins' corner.
+set main_trunk_y 118.0
+set gated_trunk_y 122.0
 set free_trunk_y 114.0
 
 # The registers in the south stripe get trees of their own: a run down the
@@ -55,7 +60,7 @@ set free_trunk_y 114.0
 # the south trees are smaller, so their taps take fewer delay buffers.
 set gated_south_y 8.0
 set free_south_y 4.0
-set delay_buffers_south 5
+set delay_buffers_south 3
 # sinks below this height (um) are taken from the south taps
 set south_limit 62.0
 
@@ -168,7 +173,7 @@ proc build_clock_tree {} {
   set enables 0
   foreach inst [$block getInsts] {
     if {![string match u_clock_control.enable_root* [$inst getName]]} continue
-    $inst setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round(($::gated_trunk_y - 3.0) * $micron)}]
+    $inst setLocation [expr {round(($centre + 6.0) * $micron)}] [expr {round(($::gated_trunk_y - 1.5) * $micron)}]
     incr enables
   }
   if {$enables != 1} { error "clock: $enables enable registers found for the strip gate" }
@@ -204,8 +209,8 @@ proc build_clock_tree {} {
   # trunk from the pin to the centre, then the gate, and two buffers on the
   # free branch for the gate's delay
   set trunk [trunk_cell trunk_root 2.0 $pin_y $port_net]
-  set trunk [trunk_run trunk_rise $trunk 2.0 2.0 $::gated_trunk_y]
-  set trunk [trunk_run trunk $trunk 2.0 $centre $::gated_trunk_y]
+  set trunk [trunk_run trunk_rise $trunk 2.0 2.0 $::main_trunk_y]
+  set trunk [trunk_run trunk $trunk 2.0 $centre $::main_trunk_y]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $trunk
   $gate setLocation [expr {round(($centre + 2.0) * $micron)}] [expr {round($::gated_trunk_y * $micron)}]
@@ -215,7 +220,7 @@ proc build_clock_tree {} {
 
   # the runs down the centre channel to the south stripe
   set start(gated,south) [trunk_down trunk_gated_down $gated_net [expr {$centre - 1.0}] \
-    [expr {$::gated_trunk_y - 4.0}] $::gated_south_y]
+    [expr {$::gated_trunk_y - 2.0}] $::gated_south_y]
   set start(free,south) [trunk_down trunk_free_down $free_start [expr {$centre + 1.0}] \
     [expr {$::free_trunk_y - 4.0}] $::free_south_y]
 
@@ -248,7 +253,7 @@ proc build_clock_tree {} {
         set early 0
         foreach iterm $sinks {
           set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock] || [string match u_clock_control.enable_root* [$inst getName]]} {
+          if {[[$inst getMaster] isBlock]} {
             $iterm connect $net
             incr early
           } else {
@@ -278,12 +283,14 @@ proc build_clock_tree {} {
   }
   puts [format "clock: trunk legalized, no buffer moved more than %.2f um" $moved]
 
+  # supplies first: global_connect passes over dont_touch cells, which left
+  # the trunk's 440 supply pins on no net at the second pass's sign-off
+  global_connect
   # repair and timing leave the trunk alone
   foreach inst $::trunk_cells {
     set_dont_touch [$inst getName]
   }
   puts "clock: [llength $::trunk_cells] trunk buffers"
-  global_connect
 
   # local trees under each tap, balanced against the slices' views, and the
   # register port's small tree
@@ -291,4 +298,167 @@ proc build_clock_tree {} {
   clock_tree_synthesis -clk_nets [concat $leaf_nets clk_reg] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable
+  buffer_far_leaves clk_reg
+  balance_taps
+}
+
+# The register port's registers sit in a channel beside the register file,
+# where the tree builder places no buffer: at the second pass a leaf buffer
+# in the north stripe drove 16 of them 90 um away, and 113 clk_reg pins
+# missed the clock slew bar (191 ps at TT, at most 60). Each leaf net of
+# that tree whose sinks lie more than 30 um from their driver gets a buffer
+# at the sinks' centre.
+proc buffer_far_leaves {clock} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set added {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name ne $clock && ![string match clknet_*_$clock $name]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $sinks]} continue
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($micron)}]
+    if {$distance <= 30.0} continue
+    set index [llength $added]
+    set inst [odb::dbInst_create $block $master ${clock}_leaf_$index]
+    $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+    $inst setPlacementStatus PLACED
+    set leaf [trunk_net ${clock}_leaf_${index}_clk]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $leaf
+    lappend added $inst
+    puts [format "clock: %s leaf buffer %d for %d sinks %.1f um from %s" $clock $index [llength $sinks] $distance \
+      [[$driver getInst] getName]]
+  }
+  if {[llength $added]} {
+    detailed_placement
+    global_connect
+  }
+  puts "clock: [llength $added] leaf buffers added on $clock"
+}
+
+# The tree builder balances each tap's local tree alone, so a tap with few
+# sinks reaches them earlier than a full one: at the second pass's global
+# route the free taps' means spread from 1,808 to 1,926 ps against 1,900 to
+# 1,945 on the gated ones, and the port registers, spread over both kinds,
+# missed the port skew bar by 33 ps. Each tap whose registers' mean arrival
+# (slow corner, placement parasitics) lies more than half a delay buffer
+# before the latest tap's gets as many more delay buffers as the difference
+# holds.
+proc tap_means {} {
+  set block [ord::get_db_block]
+  # arrivals are searched only once timing has been updated
+  report_worst_slack -max
+  array set sum {}
+  array set count {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {![regexp {(trunk_\S+_tap_\d+_clk_delay_\d+_clk)$} [[$clock_pin getNet] getName] -> leaf]} continue
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} { error "clock: no arrival at [$inst getName]/CLK" }
+    if {![info exists sum($leaf)]} {
+      set sum($leaf) 0.0
+      set count($leaf) 0
+    }
+    set sum($leaf) [expr {$sum($leaf) + [sta::time_sta_ui [$path arrival]]}]
+    incr count($leaf)
+  }
+  set means {}
+  foreach leaf [lsort [array names count]] {
+    dict set means $leaf [list [expr {$sum($leaf) / $count($leaf)}] $count($leaf)]
+  }
+  return $means
+}
+
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
+  if {$path eq "NULL"} { error "clock: no arrival at $pin" }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc balance_taps {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set means [tap_means]
+  set latest 0.0
+  dict for {leaf entry} $means {
+    set latest [expr {max($latest, [lindex $entry 0])}]
+  }
+  set added {}
+  dict for {leaf entry} $means {
+    lassign $entry mean count
+    regexp {^(.*_tap_\d+_clk)_delay_(\d+)_clk$} $leaf -> tap_net last
+    set last_cell [$block findInst ${tap_net}_delay_$last]
+    set step [expr {[pin_arrival ${tap_net}_delay_$last/A] - [pin_arrival ${tap_net}_delay_[expr {$last - 1}]/A]}]
+    set extra [expr {int(floor(($latest - $mean) / $step + 0.5))}]
+    puts [format "clock: tap %s, %d registers at %.1f ps mean, %.1f ps before the latest; %d buffers of %.1f ps added" \
+      $tap_net $count $mean [expr {$latest - $mean}] $extra $step]
+    lassign [$last_cell getLocation] x y
+    set leaf_net [$block findNet $leaf]
+    set driver $last_cell
+    if {$extra > 0} { unset_dont_touch [$last_cell getName] }
+    for {set index 1} {$index <= $extra} {incr index} {
+      set number [expr {$last + $index}]
+      set between [trunk_net ${tap_net}_delay_${number}_in]
+      [$driver findITerm Y] disconnect
+      [$driver findITerm Y] connect $between
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] ${tap_net}_delay_$number]
+      $inst setLocation [expr {$x + round(0.6 * $index * $micron)}] $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $between
+      [$inst findITerm Y] connect $leaf_net
+      set ::trunk_location([$inst getName]) [$inst getLocation]
+      lappend added $inst
+      set driver $inst
+    }
+    if {$extra > 0} { set_dont_touch [$last_cell getName] }
+  }
+  if {[llength $added]} {
+    detailed_placement
+    foreach inst $added {
+      lassign $::trunk_location([$inst getName]) x0 y0
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($micron)}]
+      if {$distance > 5.0} { error "clock: legalization moved [$inst getName] by $distance um" }
+      $inst setPlacementStatus FIRM
+    }
+    global_connect
+    foreach inst $added {
+      set_dont_touch [$inst getName]
+      lappend ::trunk_cells $inst
+    }
+    estimate_parasitics -placement
+    dict for {leaf entry} [tap_means] {
+      puts [format "clock: tap %s now at %.1f ps mean" $leaf [lindex $entry 0]]
+    }
+  }
+  puts "clock: [llength $added] delay buffers added to balance the taps"
 }

@@ -38,11 +38,13 @@ foreach name $slices {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# pins: the symbol bus at the centre of the north edge, decisions at the
-# centre of the south edge, clocks, resets, register port and test on the west
+# pins: the symbol bus over 200 um at the centre of the north edge (over 80
+# um, its pins' corner was the most crowded part of the stripe), decisions
+# at the centre of the south edge, clocks, resets, register port and test
+# on the west
 source flow/lib/pins.tcl
 set middle [expr {$die_width / 2.0}]
-pin_row [concat sym_valid sym_marker [bus_bits sym_data 0 143]] $edge_layer north [expr {$middle - 40.0}] [expr {$middle + 40.0}]
+pin_row [concat sym_valid sym_marker [bus_bits sym_data 0 143]] $edge_layer north [expr {$middle - 100.0}] [expr {$middle + 100.0}]
 pin_row [concat dec_valid [bus_bits dec_data 0 47]] $edge_layer south [expr {$middle - 15.0}] [expr {$middle + 15.0}]
 pin_row clk_core $side_layer west [expr {$die_height / 2.0}] [expr {$die_height / 2.0}]
 pin_row [ports_matching {clk_reg rst_core_n rst_reg_n test_mode scan_en}] $side_layer west [expr {$die_height / 2.0 + 2.0}] [expr {$die_height / 2.0 + 6.0}]

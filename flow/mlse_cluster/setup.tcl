@@ -22,8 +22,11 @@ set top_routing_layer M7
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# placement
-set place_density 0.62
+# placement: the top's cells fill about 7 % of the free area, but they
+# gather at the centre of the strip; at 0.62 the centre of the north stripe
+# was so full that global route sent nets 60 um long round 500 um detours
+# (a 6.2 ns miss before repair on the third pass's first attempt)
+set place_density 0.40
 set setup_margin 0
 set scan_chains {clk_core 16 0 clk_reg 1 16}
 

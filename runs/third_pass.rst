@@ -1,0 +1,51 @@
+Third pass: slice sign-off and the cluster on the routed slice
+===============================================================
+
+This pass made no RTL change. The slice's database is that of the second
+pass (flow at 81d6baf); the cluster was rerun from synthesis on the routed
+slice's views with the flow changes below.
+
+Slice
+-----
+
+The slice's full ``signoff run`` was repeated on the second pass's final
+database after the stale record row was removed from signoff/pending, first
+with ``--record`` (which wrote runs/signoff.csv) and then plainly. The plain
+run ended ``SIGNOFF PASS mlse_slice: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults`` in 1,770 s at ``-j 4``.
+
+Notes that the run printed, in short: DRC ran on 44 of the die's 220
+windows (the command's sample), with 13,012 markers in 14 rules that stock
+blocks also break, which the command does not judge; LVS traced the GDS's
+metal and vias to the cells' pins, since the kit has no LVS deck; the SRAM
+model is a black box in DRC and LVS and typical-only in timing; equivalence
+and the RTL check compared with ``scan_en`` and ``test_mode`` at 0; the
+control mutants left six survivors (91, 96, 98, 99, 100, 110), and the bar
+of 14 of 20 was met.
+
+The project's own checks on the slice's final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-tree-mlse_slice`` (SPEF of the final database)
+     - pass; slow: 6,926 sinks, register insertion 264.1 to 329.8 ps (mean
+       283.9), skew 65.7 ps, SRAMs 273.2 to 301.7 ps; fast: 151.9 to 203.9
+       ps, skew 52.0 ps
+   * - ``make scan-shift-mlse_slice`` (6_final.v)
+     - pass; four chains of 1,729, 1,729, 1,728 and 1,728 flops, all 6,914
+       flops on chains, in 307 s
+   * - ``make check-final-mlse_slice``
+     - fails one item: utilization 60.3 % against the check's 48 to 60 %;
+       every other item passes (SRAM halos and faces, pins, signals on M6
+       and below, straps on M5 and M6, four chains on ``clk_core``, no chain
+       ending on a synchronizer's first stage)
+
+The slice's timing view gives a clock-tree path of 175 to 251 ps (slow,
+rising), while the own clock-tree script, which drives the clock pin
+through the SDC's driving cell and reads the final SPEF, measures 264 to
+330 ps at the registers. Both were measured; which one a top should balance
+against is for flat timing to show, and flat timing of the new cluster has
+not run yet.
