@@ -49,3 +49,56 @@ through the SDC's driving cell and reads the final SPEF, measures 264 to
 330 ps at the registers. Both were measured; which one a top should balance
 against is for flat timing to show, and flat timing of the new cluster has
 not run yet.
+
+Cluster
+-------
+
+The cluster was rerun from synthesis with these changes, each from a
+finding of the second pass (design review R19 to R21):
+
+* it is built on the routed slice's views, whose clock-tree path is about
+  60 ps shorter than that of the views from the slice's global route, and
+  its registers hang behind four delay buffers after each north tap (three
+  south) instead of six (five);
+* after the local trees, each tap takes further delay buffers by its
+  registers' measured mean arrival (slow corner, placement parasitics):
+  the tap means went from 1,211 to 1,372 ps to 1,360 to 1,384 ps with 38
+  added buffers;
+* the strip gate's enable register hangs on the delayed clock: on the tap
+  itself its scan output reached the next register 270 ps early, which
+  hold repair left at -58 ps in a trial of the tree stage;
+* the trunk, the gated tree and the free tree run in rows of their own
+  (118, 122 and 114 um) below the symbol pins, and supplies are connected
+  before the trunk is made dont_touch;
+* each ``clk_reg`` leaf net whose registers lie more than 30 um from their
+  driver gets a buffer at their centre (eight buffers);
+* the symbol pins spread over 200 um of the north edge instead of 80, and
+  global placement aims at a density of 0.40 instead of 0.62.
+
+The last item came from the first attempt of this pass, stopped at global
+route: with the other changes alone, global route before repair read
+-6,229 ps, because nets of about 60 um at the centre of the north stripe
+were routed round detours of about 500 um (one read 111 fF). With the pins
+spread and the density lowered, the same point read -1,315 ps. In that
+second attempt hold repair at global route made no progress in 15 minutes
+on 963 endpoints (-77 ps) and was stopped; the third attempt leaves it out,
+as the second pass did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own figures, slow corner setup, fast corner hold)
+     - Setup
+     - Hold
+   * - placement (density 0.40)
+     - -38.7 ps
+     -
+   * - after the tree and its repair
+     - -16.7 ps
+     - -5.3 ps
+   * - global route, before repair
+     - -1,315.4 ps
+     - -77.4 ps
+   * - global route, after setup repair (hold not repaired)
+     - -213.3 ps (register file read, ``served_rdata``)
+     - -91.2 ps (broadcast stage into the next stage's scan input)

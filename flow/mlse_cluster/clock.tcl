@@ -6,14 +6,21 @@ set hold_margin 5
 # control to the register file down to one unbuffered wire, from -295 to
 # -682 ps. This file is read by the tree and global-route stages, whose
 # setup repairs then run with -skip_buffer_removal; the placement stage
-# passes the flag itself. Hold repair at global route, left out at the
-# second pass after it had not ended in 40 minutes on 521 endpoints, runs
-# again now that the taps are balanced (after the tree's repair the worst
-# hold miss was 18 ps, against 59 ps at the second pass).
+# passes the flag itself.
 if {![llength [info commands repair_timing_with_removal]]} {
   rename repair_timing repair_timing_with_removal
   proc repair_timing {args} {
     if {"-setup" in $args} { lappend args -skip_buffer_removal }
+    # Hold repair at global route, inside the stage's incremental routing,
+    # has not ended at the cluster: after 40 minutes on 521 endpoints at the
+    # second pass, and after 15 minutes without one line of progress on 963
+    # endpoints (-77 ps, mostly scan inputs of the input stage) at the third.
+    # Hold is repaired after the tree only, and what global route adds is
+    # left to the routed database.
+    if {"-hold" in $args && [file tail [info script]] eq "groute.tcl"} {
+      puts "clock: hold repair at global route left out at the cluster"
+      return
+    }
     uplevel 1 [list repair_timing_with_removal {*}$args]
   }
 }
