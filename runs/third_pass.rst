@@ -102,3 +102,99 @@ as the second pass did.
    * - global route, after setup repair (hold not repaired)
      - -213.3 ps (register file read, ``served_rdata``)
      - -91.2 ps (broadcast stage into the next stage's scan input)
+   * - final database (flow's extraction)
+     - -239.9 ps
+     - -187.8 ps
+
+Detailed route took 6,285 s at 8 threads and ended with 0 violations; the
+final stage and the GDS took under 5 minutes more.
+
+Cluster sign-off
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mlse_cluster.toml -j 12 --record`` on the final
+database and GDS. Checks by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench (16), size, equiv, structure (16 unread inputs
+       listed), placement, rtl, coverage, parasitics, corners, grid, gatesim
+       (24), macros, power, constrained, exceptions, sdc, routing, LVS (metal
+       and vias traced to the pins; the slice is traced to its pins only),
+       mutants
+   * - fail: electrical
+     - slew at 57 pins (SS): the ``clk_reg`` root buffer stands 356 um from
+       its port with no buffer between (627 ps at its input), and a leaf
+       reads 818 ps
+   * - fail: slack
+     - setup -239.9 ps (SS) from ``u_register_file.access_address[9]`` to
+       ``served_rdata[10]``, 293 endpoints; hold -187.8 ps (SS) and -174.4
+       ps (FF), 653 endpoints at FF; output hold at ``scan_out[15]`` -55 ps;
+       removal at the core reset synchronizer in shift mode -271 ps
+   * - fail: crossings
+     - scan chain 16 ends on ``u_register_port.u_bist_sync.stage[1]``, the
+       first stage of the BIST fail bit's synchronizer, so that stage feeds
+       ``scan_out[16]`` besides its second stage
+   * - fail: clocks
+     - port skew 149 ps (SS) against 56 ps, 148 of 211 port registers over;
+       clock slew 795 ps at TT on ``clk_reg`` (58 pins over 60 ps)
+   * - fail: ir
+     - 3.73 % (VDD) and 3.91 % (VSS) against 2 %, worst at the middle of
+       slices 6 and 0, from 112 and 110 feed points under the bumps
+   * - not applicable
+     - frozen, rebuilt, antenna (the kit has none)
+
+What the failures point to, for the next pass (none of this has been run):
+the register file's read path wants a register stage between the address
+decode and ``served_rdata`` (an RTL change within the register port's
+12-cycle acknowledge budget); the ``clk_reg`` port wire wants buffers to
+the tree's root (``repair_clock_nets``); the chain stitching must not end
+a chain on any bit of a synchronizer's first stage; hold needs a repair step
+after global route that ends, or an ECO on the routed database that reroutes
+only the touched nets; the IR drop at the slices' centres needs more
+connection from the top's M7 straps into the slices' M6 pins.
+
+The project's floorplan and chain check passed chain 16, since it takes
+only ``stage[0]`` of a synchronizer for a first stage; a synchronizer
+several bits wide has first-stage flops named ``stage[1]`` and up after
+flattening. This is a weakness of that check, not yet mended.
+
+Own checks on the final databases and netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-final-mlse_cluster``
+     - pass
+   * - ``make clock-tree-mlse_cluster`` (final SPEF)
+     - pass by its own bounds; slow: 4,158 ``clk_core`` sinks, register
+       insertion 1,179.4 to 1,476.8 ps (mean 1,339.6), skew 297.4 ps,
+       slice pins 971.3 to 1,176.9 ps; ``clk_reg`` 534.5 to 813.3 ps; fast:
+       817.4 to 1,058.0 ps, skew 240.6 ps
+   * - ``make vt-mix``
+     - pass; SLVT 20.17 % (slice, 78,327 cells), 7.57 % (top, 36,182),
+       19.48 % (cluster, 662,798)
+   * - ``make stripe-tracks`` (routed database)
+     - north stripe: M2 27.0 %, M4 27.0 %, M6 18.4 % of capacity used,
+       peaks 61 %, 79 % and 79 %; south stripe: M2 15.1 %, M4 10.2 %, M6 2.2 %
+   * - ``make bump-sources``
+     - the committed feed points are reproduced (112 VDD, 110 VSS)
+   * - ``make flat-timing`` (both netlists, each with its SPEF)
+     - func slow: setup -239.9 ps, hold -191.1 ps, top to slice +66.1 /
+       -147.3 ps, slice to top -110.0 / +59.9 ps (setup / hold), 16
+       unconstrained endpoints: FAIL
+
+Pictures of this pass: runs/mlse_cluster_placed.png and
+runs/mlse_cluster_routed.png (whole strip), runs/mlse_cluster_placed_centre.png
+and runs/mlse_cluster_routed_centre.png (520 um about the centre, supplies
+hidden). The routed centre shows the north stripe filled with horizontal
+wiring over slice 3 and the centre channel, while the south stripe carries
+little.
