@@ -218,3 +218,26 @@ run is kept in the README and in runs/.
        the pins' corner; ``clk_reg`` leaves get a buffer at their
        registers' centre.
      - cluster sign-off, electrical and clocks classes
+   * - R22
+     - The plan puts the register file, LMS, sequencer, input stage and the
+       broadcast and merge buses all in the north stripe at the centre. At
+       the third pass the north stripe used up to 79 % of its M4 and M6
+       tracks there while the south stripe used under 28 %, and the
+       register file's read path (address decode to ``served_rdata``)
+       routed round it missed setup by 240 ps.
+     - high
+     - Not fixed yet. Proposed: a register stage in the read path, within
+       the register port's 12-cycle acknowledge budget, and moving buses
+       that need not pass the centre of the north stripe into the south
+       stripe.
+     - cluster sign-off, slack class; stripe track use (open)
+   * - R23
+     - A synchronizer several bits wide names its first-stage flops
+       ``stage[0]`` to ``stage[W-1]`` after flattening. Stitching by
+       location ended the ``clk_reg`` chain on ``stage[1]`` of the BIST
+       synchronizer, the first stage of its fail bit, and the project's
+       chain check, which looks for ``stage[0]`` only, passed it.
+     - medium
+     - Not fixed yet: the stitching and the check must know every bit of
+       a first stage.
+     - cluster sign-off, crossings class (open)

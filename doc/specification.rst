@@ -593,8 +593,9 @@ sequencer and the input stage at the centre, and from there a path back to a
 gate clocked at the west edge would have to cross that insertion delay within
 one cycle. The enable register stands beside the gate on the delayed clock
 like any other register; its path to the gate, whose clock is taken from the
-trunk's end, keeps about a quarter of a cycle. Clocked from the tap itself,
-its scan output would reach the next register of its chain 270 ps early.
+trunk's end, met setup by 40 ps at the slow corner in the third pass's
+sign-off. Clocked from the tap itself, in a trial of the tree stage its scan
+output reached the next register of its chain 270 ps early.
 
 The slice has one tree from its clock pin at the middle of its north edge,
 through the engines' gates to the flip-flops and the SRAMs' gated clocks.

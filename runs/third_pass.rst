@@ -113,7 +113,11 @@ Cluster sign-off
 ~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mlse_cluster.toml -j 12 --record`` on the final
-database and GDS. Checks by class:
+database and GDS ended ``SIGNOFF FAIL mlse_cluster (not signed off): 24
+passed; failed: crossings, ir, slack, clocks, electrical; not applicable:
+frozen, antenna, rebuilt, faults, record`` after 2,977 s. Its 16 figures
+went to runs/signoff.csv (setup -0.240 ns; hold -0.271 ns, the worst of hold and removal over both modes;
+power 316.4 mW with each slice at its own 38 mW). Checks by class:
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +130,9 @@ database and GDS. Checks by class:
        listed), placement, rtl, coverage, parasitics, corners, grid, gatesim
        (24), macros, power, constrained, exceptions, sdc, routing, LVS (metal
        and vias traced to the pins; the slice is traced to its pins only),
-       mutants
+       mutants, levels, goals, DRC (the command's sample of 513 of the
+       die's 2,562 windows; 311,824 markers in 21 rules that stock blocks
+       also break are not judged)
    * - fail: electrical
      - slew at 57 pins (SS): the ``clk_reg`` root buffer stands 356 um from
        its port with no buffer between (627 ps at its input), and a leaf
@@ -198,3 +204,20 @@ and runs/mlse_cluster_routed_centre.png (520 um about the centre, supplies
 hidden). The routed centre shows the north stripe filled with horizontal
 wiring over slice 3 and the centre channel, while the south stripe carries
 little.
+
+Further own checks, run after the lines above were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make power POWER_STAGE=6_final`` (final netlists, typical corner,
+       extracted parasitics, propagated clocks)
+     - pass; cluster standard cells 273.8 mW at full load, 153.3 mW at half
+       (56.0 %), 5.7 mW idle (2.1 %); with SRAMs at 3 mW active and 0.2 mW
+       disabled 329.6, 187.6 and 15.3 mW; the slice alone 32.3 mW of cells at
+       full load, half 54.4 %, idle 0.9 %
+   * - ``make flat-timing-shift-slow``
+     - setup -155.4 ps, hold -257.3 ps: FAIL (``make`` stops the shift pair
+       at this corner, so the fast corner of shift mode did not run)

@@ -43,9 +43,9 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 # top's registers hang behind four buffers of about 26 ps each after the
 # tap that drives the slice pin. The strip gate's enable register hangs
 # there too: on the tap itself, its scan output reached the next register
-# of its chain 270 ps early (hold at the fast corner), and behind the delay
-# its path to the gate, which is clocked at the centre, keeps a quarter of
-# a cycle.
+# of its chain 270 ps early (hold at the fast corner); behind the delay its
+# path to the gate, which is clocked at the centre, met setup by 40 ps at the
+# slow corner (third pass's sign-off).
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffers 4
 set trunk_spacing 120.0
