@@ -174,8 +174,27 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      - 34,412
 
+   * - third_pass, cluster
+     - global route
+     - -213.3
+     -
+     - -91.2
+     - 0
+     -
+     -
+     -
+   * - third_pass, cluster
+     - full sign-off
+     - -239.9
+     -
+     - -187.8 (SS), -174.4 (FF)
+     -
+     - 0
+     - 5,547
+     - 36,182
+
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
-signoff_first_pass.rst, second_pass.rst. The slice's slack from the flow's own extraction and
+signoff_first_pass.rst, second_pass.rst, third_pass.rst. The slice's slack from the flow's own extraction and
 from sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.

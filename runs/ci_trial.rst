@@ -59,3 +59,18 @@ floorplan check::
 
 The lock check is not applicable in a clone that has no locked folder beside
 it.
+
+Trial of the third pass
+-----------------------
+
+``.ci/run`` on a fresh clone of commit 704ea1c with an empty HOME and only
+PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment, while the
+cluster's sign-off and own checks shared the machine, ran from 21:07 to
+about 21:32 (about 25 minutes) and ended without a failing target; the
+function checks ended PARTIAL at both levels and the flow part passed::
+
+    check_floorplan: passed on build/mlse_slice/3_1_global.odb
+
+Later commits change documents, run records, signoff/pending,
+runs/signoff.csv and one comment in the cluster's clock script, none of
+which the CI's checks read apart from the pending list.

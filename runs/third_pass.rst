@@ -221,3 +221,11 @@ Further own checks, run after the lines above were written:
    * - ``make flat-timing-shift-slow``
      - setup -155.4 ps, hold -257.3 ps: FAIL (``make`` stops the shift pair
        at this corner, so the fast corner of shift mode did not run)
+   * - ``make flat-timing-func-fast``
+     - setup +125.4 ps, hold -174.4 ps, top to slice +377.5 / -132.5 ps,
+       slice to top +378.7 / +5.5 ps, 16 unconstrained endpoints: FAIL
+   * - ``make scan-shift-mlse_cluster`` (6_final.v)
+     - the netlist walk found 17 chains (16 of 3,715 to 3,720 flops on
+       ``clk_core`` through two slices each, one of 73 on ``clk_reg``); the
+       shift simulations had not ended after 50 minutes when this record
+       was written, so no verdict is given
