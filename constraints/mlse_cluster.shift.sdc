@@ -43,6 +43,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set reg_outside [at_mean_arrival clk_reg]
 
+# A flow session that has measured each corner alone counts the budgets
+# from the fast corner's reference register (::flow_reference), as the
+# functional constraints do; with both corners loaded the register nearest
+# the mean arrival is picked once for both. Sign-off reads the lines above.
+if {[info exists ::flow_reference(clk_core)]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins $::flow_reference(clk_core)]]
+  set reg_outside [list -clock clk_reg -reference_pin [get_pins $::flow_reference(clk_reg)]]
+}
+
 # every port against the shift clock of its domain; with test_mode high the
 # resets pass straight to the registers, so they are timed like data
 set core_inputs [get_ports {sym_* rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]

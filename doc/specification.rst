@@ -711,18 +711,16 @@ trunk's stages still took 60 to 95 ps against 42 to 47 ps in the east and
 south, and the north-east and south taps reached their registers 135 to
 237 ps before the north-west ones at the slow corner (117 to 199 ps at the
 fast corner). The cluster's routed database therefore takes a repair stage
-before the final one. It times each corner on the extracted wires in a
-session of its own and aims at the mean arrival of the registers on the
-taps that lie within 60 ps of the latest one. Every early tap gets a chain
-of delay buffers between it and its loads, so its slice pin and its
-registers move together. The wires set the miss but buffers make up for
-it, and a buffer's delay at the fast corner is about 0.58 of its delay at
-the slow one while a wire's stays the same, so each chain is sized to
-(e_slow + e_fast) / (1 + r) of slow-corner delay, which splits what is left
-between the corners (e is how early the tap is at each corner, r the
-buffer's fast-to-slow ratio). The same stage gives the
-clock buffers whose registers see more than 70 ps of slew at the slow
-corner a stronger cell and repairs slew and hold on the extracted wires.
+before the final one. The fifth pass put chains of delay buffers behind
+the early taps there; aimed at the latest taps, they moved the slices and
+the south stripe 90 to 175 ps later and took setup from -72.9 to -132.5
+ps, so from the sixth pass on the routed stage leaves the taps as they are
+and repairs the failing paths instead. It measures each corner's
+reference register for the port budgets in a session of its own, as
+sign-off does. It repairs hold and removal in shift mode in a session of
+its own first, then, on that database, slew, setup with 20 ps of margin
+and hold in functional mode. It gives the clock buffers whose registers
+see more than 70 ps of slew at the slow corner a stronger cell.
 Every new cell goes into a free site near where it is wanted, so no placed
 cell moves and only the touched nets are routed again.
 
@@ -744,8 +742,34 @@ and the register file several hundred um east in the north stripe. A
 buffer at the port drives a spine of trunk buffers along one row of the
 north stripe, and the registers are grouped by squares of 20 um, each group
 under a leaf buffer at its centre that hangs on the spine segment above it.
+A square with more than 24 registers is dealt west to east onto as many
+leaves as it needs (at the sixth pass one square held 43 registers on one
+leaf, above the 40 that the project's clock-tree check allows a leaf net).
 The tree builder's tree of the third pass left the port's wire to its root
 356 um long with no buffer, and gave one leaf registers 360 um apart.
+
+The tree builder does not keep its leaf diameter where a tap's registers
+are few and scattered. At the sixth pass one leaf buffer drove six
+registers spread over 243 um and a free tap's last delay buffer drove its
+one register 192 um away; 50 of 561 clock nets spanned more than 50 um, and
+sign-off found 27 register clock pins at up to 256 ps of slew at the
+typical corner, against 60 ps. The registers had not moved since
+placement. The tree stage therefore checks every clock net once the local
+trees are built: a register whose clock pin lies more than 40 um from its
+driver moves to a leaf buffer of its own 20 um square, fed from the same
+net with a repeater every 80 um on the way. On the sixth pass's tree this
+moved 102 registers of 28 nets onto 50 buffers. Such a register sees its
+clock a buffer later than its neighbours; the taps are balanced after
+this step, on all their registers.
+
+In shift mode ``test_mode`` holds the strip gate's SE input at 1, and the
+timer then passes no clock edge through the kit's ICG cells, whose falling
+CLK-to-GCLK arc carries the condition (ENA) + (!ENA * SE). The flow's shift
+sessions therefore read the kit's sequential Liberty through a copy without
+that condition, made in the build folder; without it, the gated branch and
+the slices had no clock in the flow's shift mode (6,930 unconstrained
+endpoints on the sixth pass's final database), and hold at the slices'
+scan inputs went unrepaired.
 
 Scan
 ----

@@ -157,10 +157,12 @@ images: $(SLICE)/3_place.png $(CLUSTER)/3_place.png
 $(BUILD_ROOT)/%/3_place.png: $(BUILD_ROOT)/%/3_place.odb flow/stages/image.tcl
 	LEVEL=$* OUT_DIR=$(BUILD_ROOT)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/stages/image.tcl > $(BUILD_ROOT)/$*/logs/image.log 2>&1
 
-# clock tree, with setup and hold repair against the propagated clocks
+# clock tree, with setup and hold repair against the propagated clocks (the
+# cluster's tree stage repairs hold in shift mode too)
+CLOCK_INPUTS_mlse_cluster := constraints/mlse_cluster.shift.sdc
 $(BUILD_ROOT)/%/clock.sum: $(BUILD_ROOT)/%/3_place.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/place.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/clock.tcl \
-	  flow/$*/clock.tcl constraints/$*.func.sdc)
+	  flow/$*/clock.tcl constraints/$*.func.sdc $(CLOCK_INPUTS_$*))
 
 $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/clock.sum
 	$(call flow_run,$*,clock,,$(call openroad_stage,clock))
@@ -191,7 +193,8 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 # final stage reads its database)
 $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
-	  flow/stages/tap_arrivals.tcl flow/stages/reference.tcl flow/$*/clock.tcl flow/$*/routed_eco.tcl constraints/$*.func.sdc)
+	  flow/stages/tap_arrivals.tcl flow/stages/reference.tcl flow/stages/eco_sites.tcl flow/stages/eco_shift.tcl \
+	  flow/$*/clock.tcl flow/$*/routed_eco.tcl constraints/$*.func.sdc constraints/$*.shift.sdc)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
 	$(call flow_run,$*,eco,ROUTE_THREADS=$(ROUTE_THREADS_$*),$(OPENROAD) -exit -no_init flow/stages/eco.tcl)

@@ -58,6 +58,60 @@ proc repair_electrical {} {
   hold_test_controls
 }
 
+# The shift sessions time the strip gate's registers. With test_mode held
+# at 1 the gate's SE input is 1, and OpenSTA then passes no edge through
+# the kit's ICG cells, whose falling CLK-to-GCLK arc carries the condition
+# (ENA) + (!ENA * SE): the gated branch, the slices with it, had no clock
+# in shift mode, and 6,930 endpoints were unconstrained in a flow session
+# on the sixth pass's final database (the slices' scan inputs among them),
+# while sign-off, which times them, found hold at -79.0 ps (fast) at
+# scan_in into u_slice0. These sessions read the kit's sequential Liberty
+# through a copy without that condition, made in the build folder.
+proc shift_library {file} {
+  set dir $::env(BUILD_ROOT)/platform/shift_lib
+  file mkdir $dir
+  set target $dir/[file tail $file]
+  if {![file exists $target]} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept {}
+    set dropped 0
+    set previous ""
+    foreach line $lines {
+      if {[string trim $previous] eq "timing_type : combinational_fall;" &&
+          [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+        incr dropped
+      } else {
+        lappend kept $line
+      }
+      set previous $line
+    }
+    if {$dropped == 0} { error "clock: no gate condition found in $file" }
+    set part $target.[pid].part
+    set handle [open $part w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+    file rename -force $part $target
+    puts "clock: $dropped gate conditions taken out of [file tail $file] for the shift sessions"
+  }
+  return $target
+}
+
+proc read_shift_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [cell_libraries $corner $::synth_vts] {
+      if {[string match *_SEQ_* [file tail $lib]]} { set lib [shift_library $lib] }
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::sram_lib
+    if {"mlse_slice" in $::blackbox_modules} {
+      read_liberty -corner $corner $::slice_view_dir/mlse_slice_$corner.lib
+    }
+  }
+}
+
 # one step on the saved tree database in an openroad session of its own,
 # which saves the database again; its log goes beside the stage's
 proc clock_session {step} {
@@ -69,7 +123,7 @@ proc clock_session {step} {
   puts $file "source flow/$::level/clock.tcl"
   if {$step eq "shift_hold"} {
     # the shift constraints alone, so that the resets' removal is timed
-    puts $file "read_corners"
+    puts $file "read_shift_corners"
     puts $file "read_db $::out_dir/4_cts.odb"
     puts $file "set ::clock_tree_built 1"
     puts $file "read_sdc constraints/$::level.shift.sdc"
@@ -459,7 +513,102 @@ proc build_clock_tree {} {
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size $::leaf_sinks \
     -sink_clustering_max_diameter $::leaf_diameter
+  split_far_sinks
   balance_taps
+}
+
+# The tree builder does not hold its leaf diameter where a tap's registers
+# are few and scattered. At the sixth pass, with the registers where
+# placement left them (3_place and 4_cts give the same locations), the leaf
+# clknet_leaf_23_trunk_gated_northewe_tap_1 had its BUFx8 at x = 1,437 um
+# and 6 registers from 1,265 to 1,508 um, and a free tap's last delay
+# buffer drove its one register over 192 um; 50 of 561 clock nets spanned
+# more than 50 um, and sign-off found 27 clock pins at up to 256 ps of slew
+# at the typical corner (limit 60). Each register whose clock pin lies
+# farther than leaf_reach from its driver is therefore taken off and hung
+# on a leaf buffer of its own square (reg_cluster um), fed from the same
+# net, with a repeater every split_spacing um on the way. Such a register
+# sees its clock one or more buffers later than its neighbours on the tap;
+# the taps are balanced after this, on the registers' mean.
+set leaf_reach 40.0
+set split_spacing 80.0
+set split_buffer BUFx8_ASAP7_75t_L
+
+proc split_far_sinks {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::split_buffer]
+  set nets 0
+  set buffers 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      if {abs($x - $dx) + abs($y - $dy) <= $::leaf_reach} continue
+      dict lappend groups [expr {int($x / $::reg_cluster)}],[expr {int($y / $::reg_cluster)}] [list $iterm $x $y]
+    }
+    if {![dict size $groups]} continue
+    incr nets
+    set index 0
+    dict for {key members} $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach member $members {
+        lassign $member iterm x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        $iterm disconnect
+      }
+      set cx [expr {$sx / [llength $members]}]
+      set cy [expr {$sy / [llength $members]}]
+      # repeaters along x, then y, the last one at the square's centre
+      set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set count [expr {max(1, int(ceil($length / $::split_spacing)))}]
+      set feed $net
+      for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / double($count)}]
+        if {$along <= abs($cx - $dx)} {
+          set x [expr {$dx + ($cx > $dx ? $along : -$along)}]
+          set y $dy
+        } else {
+          set x $cx
+          set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - abs($cx - $dx))}]
+        }
+        set name split${index}_${step}_[$net getName]
+        set inst [odb::dbInst_create $block $master buf_$name]
+        $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $feed
+        set feed [odb::dbNet_create $block $name]
+        $feed setSigType CLOCK
+        [$inst findITerm Y] connect $feed
+        incr buffers
+      }
+      foreach member $members {
+        [lindex $member 0] connect $feed
+        incr moved
+      }
+      incr index
+    }
+  }
+  global_connect
+  puts "clock: $moved registers on $nets stretched leaves moved to $buffers split buffers"
 }
 
 # The register port's clock, clk_reg, has its own small tree. Its 73
@@ -475,6 +624,9 @@ proc build_clock_tree {} {
 set reg_cluster 20.0
 set reg_spine_y 110.0
 set reg_leaf_buffer BUFx12f_ASAP7_75t_L
+# At the sixth pass one square held 43 registers on one leaf, above the 40
+# that the project's clock-tree check allows a leaf net.
+set reg_leaf_sinks 24
 
 proc build_reg_tree {} {
   set block [ord::get_db_block]
@@ -484,15 +636,26 @@ proc build_reg_tree {} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
 
-  set groups [dict create]
+  set squares [dict create]
   foreach iterm [clock_sinks $port_net] {
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set key [expr {int($x / $::reg_cluster)}],[expr {int($y / $::reg_cluster)}]
-    dict lappend groups $key [list $iterm $x $y]
+    dict lappend squares $key [list $iterm $x $y]
   }
-  if {![dict size $groups]} { error "clock: no clk_reg sinks" }
+  if {![dict size $squares]} { error "clock: no clk_reg sinks" }
+  # a full square is dealt west to east onto leaves of at most
+  # reg_leaf_sinks registers
+  set groups [dict create]
+  dict for {key members} $squares {
+    set parts [expr {int(ceil([llength $members] / double($::reg_leaf_sinks)))}]
+    set members [lsort -real -index 1 $members]
+    set size [expr {int(ceil([llength $members] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set groups $key,$part [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
 
   set leaves {}
   set east 0.0

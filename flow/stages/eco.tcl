@@ -65,7 +65,22 @@ foreach clock {clk_core clk_reg} {
     $clock $fast_pin $::flow_shift($clock) $slow_pin]
 }
 
-load_corners $out_dir/5_route.odb
+# shift mode's hold and removal first, in a session of its own
+# (flow/stages/eco_shift.tcl); the functional repair works on its database
+set ::env(ECO_SHIFT_DB) $out_dir/5_route.odb
+set ::env(ECO_SHIFT_SPEF) $out_dir/5_2_eco.spef
+set ::env(ECO_SHIFT_OUT) $out_dir/5_2_eco_shift.odb
+foreach clock {clk_core clk_reg} {
+  set ::env(ECO_REFERENCE_$clock) $::flow_reference($clock)
+  set ::env(ECO_SHIFT_$clock) $::flow_shift($clock)
+}
+file delete $out_dir/5_2_eco_shift.odb
+exec openroad -exit -no_init -threads [ord::thread_count] flow/stages/eco_shift.tcl >& $out_dir/logs/eco_shift.log
+if {![file exists $out_dir/5_2_eco_shift.odb]} { error "eco: the shift session wrote no database" }
+
+# the extraction of the routed database stands for the nets that the
+# shift session left as they were; its new nets have pin loads only
+load_corners $out_dir/5_2_eco_shift.odb
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 foreach corner {slow fast} {
@@ -74,96 +89,7 @@ foreach corner {slow fast} {
 report_stage 5_2_eco_before
 report_corners 5_2_eco_before
 
-# Cells that the change adds go into free sites near where they are wanted,
-# and no placed cell moves: at the third pass a hold repair's 301 buffers,
-# legalized by detailed_placement, moved 6,344 cells, and the router then
-# took the whole die again.
-proc eco_site_map {} {
-  set block [ord::get_db_block]
-  array unset ::eco_used
-  set ::eco_rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site [$row getSite]
-    lappend ::eco_rows [list [$box yMin] [$box xMin] [$box xMax] [$site getWidth] [$box dy] [$row getOrient]]
-    set ::eco_used([$box yMin]) {}
-  }
-  set ::eco_row_height [lindex $::eco_rows 0 4]
-  set ::eco_row_base [lindex [lsort -integer -index 0 $::eco_rows] 0 0]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set halo [$inst getHalo]
-    if {$halo ne "NULL"} {
-      lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set height $::eco_row_height
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set first [expr {int(ceil(($y0 - $::eco_row_base - $height + 1) / double($height)))}]
-    set last [expr {int(floor(($y1 - 1 - $::eco_row_base) / double($height)))}]
-    for {set index [expr {max(0, $first)}]} {$index <= $last} {incr index} {
-      set y [expr {$::eco_row_base + $index * $height}]
-      if {[info exists ::eco_used($y)]} {
-        lappend ::eco_used($y) [list $x0 $x1]
-      }
-    }
-  }
-}
-
-# the free site nearest x, y (dbu) that leaves no one-site gap
-proc eco_place {inst x y} {
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  set best_cost inf
-  foreach row [lsort -integer -index 0 $::eco_rows] {
-    lassign $row row_y row_x0 row_x1 site_width height orient
-    set dy [expr {abs($row_y - $y)}]
-    if {$dy > $best_cost || $dy > 40 * $height} continue
-    set edge $row_x0
-    set used [lsort -integer -index 0 [concat $::eco_used($row_y) [list [list $row_x1 $row_x1]]]]
-    foreach interval $used {
-      lassign $interval used_x0 used_x1
-      set gap_x0 [expr {max($edge, $row_x0)}]
-      set gap_x1 [expr {min($used_x0, $row_x1)}]
-      if {$gap_x1 - $gap_x0 >= $width} {
-        set want [expr {min(max($x, $gap_x0), $gap_x1 - $width)}]
-        set candidate [expr {$row_x0 + int(ceil(($want - $row_x0) / double($site_width))) * $site_width}]
-        if {$candidate + $width > $gap_x1} { incr candidate -$site_width }
-        set left [expr {($candidate - $gap_x0) / $site_width}]
-        set right [expr {($gap_x1 - $candidate - $width) / $site_width}]
-        if {$left == 1} { incr candidate $site_width }
-        if {$right == 1} { incr candidate -$site_width }
-        set left [expr {($candidate - $gap_x0) / $site_width}]
-        set right [expr {($gap_x1 - $candidate - $width) / $site_width}]
-        if {$candidate >= $gap_x0 && $candidate + $width <= $gap_x1 && $left != 1 && $right != 1} {
-          set cost [expr {abs($candidate - $x) + $dy}]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $candidate $row_y $orient]
-          }
-        }
-      }
-      set edge [expr {max($edge, $used_x1)}]
-    }
-  }
-  if {![llength $best]} { error "eco: no free site for [$inst getName] near $x $y" }
-  lassign $best place_x place_y orient
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setOrient $orient
-  $inst setLocation $place_x $place_y
-  if {$status in {FIRM LOCKED}} { $inst setPlacementStatus $status }
-  lappend ::eco_used($place_y) [list $place_x [expr {$place_x + $width}]]
-}
+source flow/stages/eco_sites.tcl
 
 # a global route for the router's state, then every change inside one
 # incremental window
@@ -214,7 +140,10 @@ set known {}
 foreach inst [$block getInsts] {
   dict set known [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
+# with the margins of the stages before: without them the sixth pass's
+# sign-off found one pin 0.2 ps over the 320 ps slew limit after the
+# re-route
+repair_design -slew_margin 10 -cap_margin 10
 report_corners 5_2_eco_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -max_buffer_percent 2
 report_corners 5_2_eco_setup

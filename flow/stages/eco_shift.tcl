@@ -1,0 +1,80 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$level/clock.tcl
+if {[file exists flow/$level/routed_eco.tcl]} {
+  source flow/$level/routed_eco.tcl
+}
+source flow/stages/eco_sites.tcl
+
+# Hold and removal in shift mode on the routed database, in a session of
+# its own before the functional repair (OpenSTA here cannot take one mode's
+# constraints off to read the other's). At the sixth pass the tree stage's
+# shift session had left shift hold at +5.1 ps (fast corner) on the global
+# route, and sign-off of the routed database found -79.0 ps (fast) and
+# -82.5 ps (slow) at scan_in into the slices and -35.0 ps of removal at
+# the core reset's synchronizer: the routed clock reaches the slices'
+# registers later than the global route had it. The budgets count from
+# the fast corner's reference register that the eco stage measured; hold
+# takes the slow corner's distance from it as extra margin where sign-off's
+# slow-corner register lies earlier.
+foreach clock {clk_core clk_reg} {
+  set ::flow_reference($clock) $::env(ECO_REFERENCE_$clock)
+  set ::flow_shift($clock) $::env(ECO_SHIFT_$clock)
+}
+read_shift_corners
+read_db $::env(ECO_SHIFT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/$level.shift.sdc
+set_parasitics
+set_dont_use $::place_dont_use
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SHIFT_SPEF)
+}
+report_corners 5_2_eco_shift_before
+
+set block [ord::get_db_block]
+remove_fillers
+eco_site_map
+set known {}
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] [[$inst getMaster] getName]
+}
+set margin [expr {$hold_margin + max(0.0, -$::flow_shift(clk_core), -$::flow_shift(clk_reg))}]
+puts [format "eco_shift: hold margin %.1f ps" $margin]
+repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+
+# new and grown cells into free sites; their nets lose their wires, which
+# the eco stage's global and detailed routes lay again
+set added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $known $name]} {
+    if {[dict get $known $name] eq [[$inst getMaster] getName]} continue
+    incr resized
+    if {[[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster [dict get $known $name]] getWidth]} {
+      lappend added $inst
+      continue
+    }
+  }
+  lassign [$inst getLocation] x y
+  eco_place $inst $x $y
+  lappend added $inst
+}
+set destroyed 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+}
+puts "eco_shift: [expr {[llength $added] - $resized}] cells added, $resized resized, $destroyed wires removed"
+global_connect
+check_placement -verbose
+report_corners 5_2_eco_shift_hold
+write_db $::env(ECO_SHIFT_OUT)
