@@ -381,10 +381,19 @@ run of the function checks measured 12 symbols a cycle and 210 cycles of
 latency, and those two figures of runs/signoff.csv were set from its
 report (``--record`` leaves a figure it did not measure as it was, 198
 cycles from an earlier RTL). The 17-chain scan shift of the final
-netlists (``make scan-shift-mlse_cluster``, Icarus Verilog, two chains at a
-time) had reached about 7,000 cycles of its first two chains after 25
-minutes and was stopped unfinished at the session's end, so it has no
-result.
+netlists was stopped unfinished in the session of the run. It was run
+again later on copies of the same final netlists (``make
+scan-shift-mlse_cluster SCAN_JOBS=4``, Icarus Verilog, four runs of four
+or five chains each) and passed::
+
+    scan-shift: chain  0 length  3736 (netlist  3736) non-inverting  3736 bits compared  pass
+    scan-shift: chain 15 length  3731 (netlist  3731) inverting      3731 bits compared  pass
+    scan-shift: chain 16 length    73 (netlist    73) inverting        73 bits compared  pass
+    scan-shift: mlse_cluster PASS in 4296 s
+
+Each of the 17 chains shifted its full length with the marker and the
+stream that followed it intact; the chains of ``clk_core`` run through two
+slices each.
 
 Drop by load, both levels
 -------------------------
