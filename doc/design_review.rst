@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that a case showed, with its fix and
 the test or run that covers it. Rows R1 to R9 come from the first review of
 the plan and R10 to R13 from the second; R14 and later were found in the
-runs of the flow. The status of each covering test or
+runs of the flow, R29 to R32 in a review of the seventh pass's changes to
+the cluster's tree and routed repair. The status of each covering test or
 run is kept in the README and in runs/.
 
 .. list-table::
@@ -326,3 +327,89 @@ run is kept in the README and in runs/.
      - global route of the tree database with the layer share of the trunk
        guides; the check after detailed routing; cluster sign-off, clocks
        class
+   * - R29
+     - The split leaves hang behind the leaf buffer that the registers
+       left, so a moved register sees its leaf buffer plus one to three
+       BUFx8 repeaters, and nothing takes that delay back out. On the tree
+       database of the run after the change (``4_cts``, placement
+       parasitics, latency midway between early and late), the 102
+       moved registers lie 14 to 131 ps (slow) and 14 to 78 ps (fast)
+       after the mean of their own tap, and 31 to 79 ps after the
+       registers left on their old leaf. ``arm_bist_fail[23]`` (three
+       repeaters) is 131.3 ps after its tap at the slow corner and 77.6
+       ps at the fast corner, ``g_arm[1].data[346]`` of the broadcast
+       arm 88.8 and 51.4 ps, ``out_err_data[0]`` 63.6 and 37.8 ps, and
+       ``g_arm[1].coef[374]`` 45.6 and 27.1 ps. The taps are balanced on
+       their means, which moves a whole tap and leaves this spread
+       inside it, while the specification says a moved register is one
+       buffer later. Nine of the moved registers start paths that the
+       functional constraints time to output ports
+       (``g_arm[0].g_merge[3].fail_in[0]`` to ``[5]`` among them) and
+       stand 52.3 to 56.5 ps after the ``clk_core`` mean at the slow
+       corner, at the 55.6 ps port skew bar before any routing.
+     - medium
+     - Each moved group is fed from the net that drives its old leaf
+       buffer, so that it sits at the leaf's depth, and a group whose
+       repeater chain is longer takes its feed as many delay buffers
+       earlier on its tap. The tree stage reports every moved register's
+       latency against its tap's mean at both corners and stops above
+       20 ps, and the specification gives the spread instead of one
+       buffer.
+     - the tree stage's report of the moved registers' latencies;
+       ``make clock-tree-mlse_cluster``; cluster sign-off, clocks class
+       (port skew at both corners)
+   * - R30
+     - The shift-mode hold repair on the routed cluster is capped at 2 %
+       of the instance count. OpenROAD counts that cap as a share of
+       every instance, which on the sixth pass's routed cluster with its
+       fillers removed is 37,564 cells, 11,420 tap cells and 8 slices,
+       so about 980 buffers, while the trial that set the session up
+       needed 2,093. The same session repairs every shift-mode hold
+       endpoint with 13.5 ps of margin (5 ps and the 8.5 ps between the
+       corners' reference registers), although the reference registers
+       set only the port budgets: run on a copy of the sixth pass's
+       routed database with its extraction and the eco stage's
+       references, ``eco_shift.tcl`` found 1,128 endpoints below that
+       margin, with the worst at ``u_slice0/scan_in[1]`` (-105.3 ps, fast
+       corner). Internal scan paths therefore take buffers for a
+       port-budget offset, and the worst port paths can be left unrepaired
+       once the cap is reached. The margin also takes the larger offset
+       of the two clocks for both.
+     - high
+     - The shift session's buffer cap is raised to the functional
+       session's 5 %. The margin stays on every endpoint, which costs
+       buffers on internal scan paths but no port path. Carrying the
+       offset as a lower minimum input delay on the ports alone is left
+       for a later pass.
+     - the eco stage's log and ``5_2_eco_shift_hold`` report (buffer
+       count, worst shift hold at both corners); cluster sign-off, slack
+       class (hold and removal in shift at both corners)
+   * - R31
+     - The Liberty copy without the gate condition is written once into
+       ``platform/shift_lib`` of the build folder and read as it is by
+       every later session, because ``shift_library`` returns any file
+       that already exists. The copy is in no stamp, and neither is the
+       kit's file it comes from. A change to the filter in
+       ``flow/mlse_cluster/clock.tcl`` reruns the tree and eco stages
+       under their stamps, but both then read the old copies, and a
+       change to the kit's sequential Liberty reaches the functional
+       sessions and not the shift sessions. The tree stage's shift
+       session of the run after the change logged no conditions taken
+       out, since the six copies in the build folder already existed.
+     - low
+     - The copy is written again when it is missing or older than the
+       kit's file or ``flow/mlse_cluster/clock.tcl``, or simply in every
+       session into the stage's own folder (six files of 1.5 MB). The
+       session logs the number of conditions taken out each time.
+     - the tree stage's log line with the conditions taken out, in every
+       run; a tree-stage run after a change to the filter
+   * - R32
+     - The eco stage's stamp leaves out ``flow/stages/extract.tcl``, which
+       the stage runs to extract the routed database whose SPEF every
+       later session of the stage reads. A change to the extraction
+       settings leaves ``eco.sum`` as it was, so ``make`` keeps the old
+       ``5_3_eco`` database and its repairs, made on the old extraction.
+     - low
+     - ``flow/stages/extract.tcl`` joins the eco stage's stamp list.
+     - ``make -n`` after a change to ``flow/stages/extract.tcl`` shows the
+       eco stage

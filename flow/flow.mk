@@ -193,7 +193,7 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 # final stage reads its database)
 $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
-	  flow/stages/tap_arrivals.tcl flow/stages/reference.tcl flow/stages/eco_sites.tcl flow/stages/eco_shift.tcl \
+	  flow/stages/extract.tcl flow/stages/tap_arrivals.tcl flow/stages/reference.tcl flow/stages/eco_sites.tcl flow/stages/eco_shift.tcl \
 	  flow/$*/clock.tcl flow/$*/routed_eco.tcl constraints/$*.func.sdc constraints/$*.shift.sdc)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
