@@ -363,8 +363,9 @@ run is kept in the README and in runs/.
        of the instance count. OpenROAD counts that cap as a share of
        every instance, which on the sixth pass's routed cluster with its
        fillers removed is 37,564 cells, 11,420 tap cells and 8 slices,
-       so about 980 buffers, while the trial that set the session up
-       needed 2,093. The same session repairs every shift-mode hold
+       so about 980 buffers. The trial that set the session up stopped at
+       963 by the repair's own count (2,093 new buffer instances), just
+       under that cap. The same session repairs every shift-mode hold
        endpoint with 13.5 ps of margin (5 ps and the 8.5 ps between the
        corners' reference registers), although the reference registers
        set only the port budgets: run on a copy of the sixth pass's
