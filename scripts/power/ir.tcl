@@ -130,6 +130,48 @@ close $input
 if {[dict size $macro_insts] > 0} { fail "$macros gives no power for [dict keys $macro_insts]" }
 puts [format "IR macros %.6f W" $given]
 
+# The grid's wire resistance comes from the kit's extraction rules, which
+# also extract the signal nets of the same database. The flow's layer values
+# are a timing correlation that puts M1 at 2.25 and M2 at 1.56 times the
+# rules, and the rails are M1 and M2 alone. The rules give no via
+# resistance, so the vias keep the flow's values.
+set rules $platform_dir/rcx_patterns.rules
+set rule_res [dict create]
+set input [open $rules]
+while {[gets $input line] >= 0} {
+  if {![regexp {^Metal (\d+) RESOVER 0$} $line -> metal]} continue
+  gets $input line
+  if {![regexp {^DIST count \d+ width ([\d.]+)$} $line -> width]} { fail "$rules: no width under Metal $metal RESOVER" }
+  gets $input line
+  dict set rule_res $metal [list $width [lindex $line 3]]
+}
+close $input
+foreach layer [[ord::get_db_tech] getLayers] {
+  set metal [$layer getRoutingLevel]
+  if {$metal == 0 || ![dict exists $rule_res $metal]} continue
+  lassign [dict get $rule_res $metal] width resistance
+  if {!($resistance > 0)} continue
+  if {round($width * $micron) != [$layer getWidth]} {
+    fail "$rules gives [$layer getName] at $width um, not at its minimum width"
+  }
+  set_layer_rc -layer [$layer getName] -resistance $resistance
+  set rule_layers([$layer getName]) $resistance
+}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {![info exists rule_layers($layer)]} { fail "$rules gives no resistance for $layer of $name" }
+    }
+  }
+}
+set values {}
+foreach layer [lsort -dictionary [array names rule_layers]] {
+  lappend values "$layer $rule_layers($layer)"
+}
+puts "IR wire resistance per um from [file tail $rules]: [join $values {, }]"
+
 # Feed points: a slice is fed where the top's M6-M7 vias stand on its pin
 # strips, the top under the bumps of the committed plan. Each point is a
 # square as wide as the wire that holds it, held at the supply.
