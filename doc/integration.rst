@@ -406,11 +406,14 @@ come out of the chip's own budget.
      - 1.79 %
      -
 
-Full-load power on the fourth pass's final netlists after its routed repair is
-329.61 mW, of which the standard cells take 273.81 mW (typical corner,
-extracted wires). Idle is 2.1 % and half load 56.0 % of the standard-cell
+Full-load power on the sixth pass's final netlists is 370.41 mW, of which
+the standard cells take 314.61 mW (typical corner, extracted wires, the
+bench's workload). Idle is 1.9 % and half load 55.9 % of the standard-cell
 figure. These are estimates, because the SRAM has a typical Liberty view
-only.
+only. At the workload's own power per cell, the project's analysis
+(``make ir``) gives the slice 0.292 % (VDD) and 0.402 % (VSS) and the top
+1.568 % and 1.562 %, so 2.325 % and 2.455 % in sum at 1.25 times full
+load (the specification's Power plan).
 
 Scan
 ----

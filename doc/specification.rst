@@ -270,7 +270,7 @@ update the accumulators once all twelve have arrived, with g = CONTROL.gain::
     h1 = sat16(h1 + (S2 >>> g))
 
 for the real and imaginary parts of each polarization. The signs follow the
-gradient of |e|^2 with respect to each tap.
+gradient of ``|e|^2`` with respect to each tap.
 
 Tap timing
 ~~~~~~~~~~
@@ -974,7 +974,10 @@ The static drop per rail at each load comes from ``make ir``: each cell
 draws its power from the runs above, the slice is fed where the top's M7
 straps meet its M6 pins and the top at the points of the committed bump
 plan, and the drop at 1.25 times full load is 1.25 times that at full load,
-since the grid is linear. The levels' drops add.
+since the grid is linear. The wires take each metal's resistance from the
+kit's extraction rules and the vias the flow's values, since the rules give
+none. The levels' drops add. The figures come from the sixth pass's final
+databases with the analysis of commit fa8bdf6.
 
 .. list-table::
    :header-rows: 1
@@ -988,49 +991,52 @@ since the grid is linear. The levels' drops add.
      - Limit
    * - VDD
      - slice
-     - 0.387 %
-     - 0.341 %
-     - 0.016 %
-     - 0.483 %
+     - 0.292 %
+     - 0.233 %
+     - 0.015 %
+     - 0.365 %
      -
    * - VDD
      - top
-     - 1.567 %
+     - 1.568 %
      - 0.874 %
-     - 0.278 %
-     - 1.958 %
+     - 0.209 %
+     - 1.959 %
      -
    * - VDD
      - sum
-     - 1.953 %
-     - 1.215 %
-     - 0.294 %
-     - 2.441 %
+     - 1.860 %
+     - 1.107 %
+     - 0.225 %
+     - 2.325 %
      - 3 %
    * - VSS
      - slice
-     - 0.582 %
-     - 0.512 %
-     - 0.018 %
-     - 0.727 %
+     - 0.402 %
+     - 0.348 %
+     - 0.017 %
+     - 0.503 %
      -
    * - VSS
      - top
-     - 1.561 %
+     - 1.562 %
      - 0.871 %
-     - 0.295 %
-     - 1.951 %
+     - 0.232 %
+     - 1.953 %
      -
    * - VSS
      - sum
-     - 2.143 %
-     - 1.383 %
-     - 0.313 %
-     - 2.679 %
+     - 1.964 %
+     - 1.220 %
+     - 0.248 %
+     - 2.455 %
      - 3 %
 
-The sum meets the limit on both rails, but the slice's VSS share at full
-load (0.582 %) exceeds the 0.4 % set aside for it above. Sign-off's own
-analysis of the same slice, fed over its whole M6 pin shapes at its own
+The sum meets the limit on both rails. The slice's VSS drop at full load
+(0.402 %) is at the 0.4 % set aside for it above, and its excess lies at
+one spot: the west row ends beside the SRAM column, whose rails run about
+4.4 um past their last via stack because the next strap position falls in
+the SRAM's halo, and where four clock buffers share one VSS rail. Sign-off's
+own analysis of the same slice, fed over its whole M6 pin shapes at its own
 power figure, gives 0.217 % (VDD) and 0.302 % (VSS), and 1.48 % and 1.49 %
 in the top.
