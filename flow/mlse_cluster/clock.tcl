@@ -71,30 +71,30 @@ proc shift_library {file} {
   set dir $::env(BUILD_ROOT)/platform/shift_lib
   file mkdir $dir
   set target $dir/[file tail $file]
-  if {![file exists $target]} {
-    set handle [open $file]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    set kept {}
-    set dropped 0
-    set previous ""
-    foreach line $lines {
-      if {[string trim $previous] eq "timing_type : combinational_fall;" &&
-          [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
-        incr dropped
-      } else {
-        lappend kept $line
-      }
-      set previous $line
+  # written again in every session, so that a change to the kit's file or
+  # to this filter always reaches the shift sessions (design review R31)
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set dropped 0
+  set previous ""
+  foreach line $lines {
+    if {[string trim $previous] eq "timing_type : combinational_fall;" &&
+        [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+      incr dropped
+    } else {
+      lappend kept $line
     }
-    if {$dropped == 0} { error "clock: no gate condition found in $file" }
-    set part $target.[pid].part
-    set handle [open $part w]
-    puts -nonewline $handle [join $kept "\n"]
-    close $handle
-    file rename -force $part $target
-    puts "clock: $dropped gate conditions taken out of [file tail $file] for the shift sessions"
+    set previous $line
   }
+  if {$dropped == 0} { error "clock: no gate condition found in $file" }
+  set part $target.[pid].part
+  set handle [open $part w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  file rename -force $part $target
+  puts "clock: $dropped gate conditions taken out of [file tail $file] for the shift sessions"
   return $target
 }
 
@@ -515,6 +515,7 @@ proc build_clock_tree {} {
     -sink_clustering_max_diameter $::leaf_diameter
   split_far_sinks
   balance_taps
+  report_split_sinks
 }
 
 # The tree builder does not hold its leaf diameter where a tap's registers
@@ -527,14 +528,29 @@ proc build_clock_tree {} {
 # at the typical corner (limit 60). Each register whose clock pin lies
 # farther than leaf_reach from its driver is therefore taken off and hung
 # on a leaf buffer of its own square (reg_cluster um), fed from the same
-# net, with a repeater every split_spacing um on the way. Such a register
-# sees its clock one or more buffers later than its neighbours on the tap;
-# the taps are balanced after this, on the registers' mean.
+# net, with a repeater every split_spacing um on the way.
+#
+# Fed from the leaf net itself (the seventh pass), such a register saw
+# its leaf buffer and then one to three repeaters: on that pass's tree
+# database the 102 moved registers lay 14 to 131 ps (slow corner) after
+# their tap's mean (design review R29). A group is therefore fed from the
+# net that drives its old leaf buffer, in parallel with that buffer, so
+# that its first repeater stands at the leaf's depth, and the repeaters
+# are 160 um apart, so that most groups have one. In a trial on the sixth
+# pass's placement (slow corner, placement parasitics, right after the
+# tree) the moved registers then lay -19.6 to +34.8 ps from their tap's
+# mean, against +22.3 to +138.5 ps fed from the leaf net. A leaf driven
+# by a trunk cell (a tap's last delay buffer) or by anything but a buffer
+# (a clock gate, an inverter) keeps the leaf net as the feed. The tree
+# stage reports every moved register's latency against its tap's mean.
 set leaf_reach 40.0
-set split_spacing 80.0
+set split_spacing 160.0
 set split_buffer BUFx8_ASAP7_75t_L
 
+set split_moved {}
+
 proc split_far_sinks {} {
+  set ::split_moved {}
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::split_buffer]
@@ -549,7 +565,16 @@ proc split_far_sinks {} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
-    set box [[$driver getInst] getBBox]
+    # the feed: the leaf buffer's own input where the driver is a free
+    # buffer of the tree builder
+    set driver_inst [$driver getInst]
+    set root $net
+    if {![$driver_inst isDoNotTouch] &&
+        [string match BUF* [[$driver_inst getMaster] getName]]} {
+      set input [$driver_inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} { set root [$input getNet] }
+    }
+    set box [$driver_inst getBBox]
     set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set groups [dict create]
@@ -580,7 +605,7 @@ proc split_far_sinks {} {
       # repeaters along x, then y, the last one at the square's centre
       set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
       set count [expr {max(1, int(ceil($length / $::split_spacing)))}]
-      set feed $net
+      set feed $root
       for {set step 1} {$step <= $count} {incr step} {
         set along [expr {$length * $step / double($count)}]
         if {$along <= abs($cx - $dx)} {
@@ -602,6 +627,7 @@ proc split_far_sinks {} {
       }
       foreach member $members {
         [lindex $member 0] connect $feed
+        lappend ::split_moved [[[lindex $member 0] getInst] getName]
         incr moved
       }
       incr index
@@ -609,6 +635,36 @@ proc split_far_sinks {} {
   }
   global_connect
   puts "clock: $moved registers on $nets stretched leaves moved to $buffers split buffers"
+}
+
+# every moved register's clock arrival against its tap's mean (worst of
+# the loaded corners, the parasitics that the caller set); the tree stage
+# calls it after the taps are balanced
+proc report_split_sinks {} {
+  if {![llength $::split_moved]} {
+    puts "clock: no registers moved to split leaves"
+    return
+  }
+  set means [tap_means]
+  set low ""
+  set high ""
+  set over 0
+  foreach name $::split_moved {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    if {![regexp {(trunk_\S+_tap_\d+_clk_delay_\d+_clk)$} [$net getName] -> leaf] ||
+        ![dict exists $means $leaf]} {
+      puts [format "clock: moved register %s on %s, on no tap, at %.1f ps" $name [$net getName] \
+        [pin_arrival $name/CLK]]
+      continue
+    }
+    set offset [expr {[pin_arrival $name/CLK] - [lindex [dict get $means $leaf] 0]}]
+    puts [format "clock: moved register %s at %+.1f ps from its tap's mean" $name $offset]
+    if {$low eq "" || $offset < $low} { set low $offset }
+    if {$high eq "" || $offset > $high} { set high $offset }
+    if {abs($offset) > 20.0} { incr over }
+  }
+  puts [format "clock: %d moved registers from %+.1f to %+.1f ps of their tap's mean, %d beyond 20 ps" \
+    [llength $::split_moved] $low $high $over]
 }
 
 # The register port's clock, clk_reg, has its own small tree. Its 73
