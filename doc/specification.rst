@@ -756,11 +756,17 @@ sign-off found 27 register clock pins at up to 256 ps of slew at the
 typical corner, against 60 ps. The registers had not moved since
 placement. The tree stage therefore checks every clock net once the local
 trees are built: a register whose clock pin lies more than 40 um from its
-driver moves to a leaf buffer of its own 20 um square, fed from the same
-net with a repeater every 80 um on the way. On the sixth pass's tree this
-moved 102 registers of 28 nets onto 50 buffers. Such a register sees its
-clock a buffer later than its neighbours; the taps are balanced after
-this step, on all their registers.
+driver moves to a leaf buffer of its own 20 um square. Where the leaf's
+driver is a buffer of the tree builder, the square is fed from that
+buffer's input net, beside it, so that the moved registers stay at the
+leaf's depth; a leaf driven by a trunk cell or a clock gate feeds the
+square from the leaf net itself. Repeaters stand every 160 um on the way,
+so a square within 160 um of its leaf has one. Fed from the leaf net with
+repeaters every 80 um (the seventh pass), the moved registers lay 14 to
+131 ps after their tap's mean at the slow corner; fed beside the leaf
+buffer, in a trial on the sixth pass's placement, -19.6 to +34.8 ps. The
+taps are balanced after this step, on all their registers, and the stage
+reports each moved register's offset from its tap's mean.
 
 In shift mode ``test_mode`` holds the strip gate's SE input at 1, and the
 timer then passes no clock edge through the kit's ICG cells, whose falling
