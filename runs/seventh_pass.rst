@@ -97,3 +97,22 @@ endpoints)::
    * - global route overflow
      - 0
      - 0
+
+Detailed routing, cut off
+-------------------------
+
+Detailed routing started from that global route with no overflow. Its
+violation count fell over the iterations as follows (the route stage's
+log, as read while it ran)::
+
+    17,581   2,370   1,563   85   36   28   25   25
+
+(the sixth pass's route ended ... 17, 17, 0). The machine was shut down
+during the last iterations, before the route stage ended, and the build
+folder went with it: the seventh pass has no routed database, no routed
+repair, no final database and no sign-off. The shift-mode and setup
+changes of the routed repair were therefore not run on this pass's
+routing. The eighth pass (runs/eighth_pass.rst) rebuilds both levels from
+synthesis on a new machine, with the tree's split leaves changed after
+design review R29.
+
