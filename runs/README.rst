@@ -319,6 +319,15 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 0
      - 6,329
      - 38,763
+   * - seventh_pass, cluster
+     - global route, repaired (detailed route cut off)
+     - -56.4
+     - -445.8
+     - -38.9
+     - 0
+     -
+     -
+     -
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
