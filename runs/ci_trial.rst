@@ -113,3 +113,11 @@ status 0 after 1,621 s. Design, bench, coverage and mutants passed at both
 levels (the cluster's mutants 1,618 s), the early runs passed at both
 levels (the cluster's constraint checks ``sdc``, ``constrained`` and
 ``exceptions`` included) and the flow part passed with the chain check.
+
+Eighth pass, new machine: ``.ci/run`` on a clean clone of 53c64c8 (the
+tree's split leaves fed beside their leaf buffer) with an empty HOME and
+only PATH and HOME in the environment, at nice 19 beside the slice's
+rebuild (synthesis to detailed routing), ended with exit status 0 after
+1,195 s. Design, bench, coverage and mutants passed at both levels (the
+slice's mutants 269 s, the cluster's 1,192 s), the early runs passed at
+both levels and the flow part passed with the chain check.
