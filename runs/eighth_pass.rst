@@ -43,3 +43,67 @@ with setup +7.9 ps (SS), hold +2.2 ps (FF), port skew 53.9 ps (SS, limit
 (VSS). ``make check-final-mlse_slice`` passes, and ``make
 clock-tree-mlse_slice`` gives register insertion 298.1 to 345.8 ps with
 47.7 ps of skew at the slow corner (PASS), as at the sixth pass.
+
+Cluster: placement, tree and global route
+-----------------------------------------
+
+The cluster was built on the rebuilt slice's views (synthesis 33 s,
+floorplan 348 s, placement 518 s, tree 2,074 s, global route 1,438 s).
+Placement ends at +35.3 ps of setup (slow corner, placement parasitics).
+
+The tree stage moved 102 registers of 28 stretched leaves onto 40 split
+buffers (the seventh pass: 102 registers onto 50 buffers)::
+
+    clock: 102 registers on 28 stretched leaves moved to 40 split buffers
+    clock: 102 moved registers from -23.4 to +60.9 ps of their tap's mean, 72 beyond 20 ps
+
+The median moved register lies 23.1 ps after its tap's mean, the
+quartiles +13.2 and +24.2 ps, and the latest is ``arm_bist_fail[23]``
+at +60.9 ps (+131.3 ps at the seventh pass): fed beside its leaf buffer, a
+square still waits for the repeater's wire of up to 160 um, which the
+trial on the sixth pass's placement put at +34.8 ps at most. The shift
+session saw the gated registers (10 conditions taken out of each
+sequential Liberty file, in this session's own copy) and repaired 408
+endpoints::
+
+    0     |       0 |       0 |            0 |    +0.0% | -210.661 | -1259.475 | u_reset_control.u_core_sync.stage[0]$_DFF_PN0_/RESETN
+    final |       0 |     408 |            0 |    +0.0% |   5.016 |   0.000 | g_arm[0].coef[371]$_DFFE_PP_/SI
+
+On global-route wires the rebalance session took the taps to their median
+(1,550.6 ps) and removed four delay buffers from the free tap of the input
+stage and LMS (1,231 registers, 91.7 ps after the median), as at the
+passes before. The global route's repair took setup from -281.0 to -24.8
+ps by its own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sixth pass
+     - Seventh pass
+     - Eighth pass
+   * - tree (4_cts), setup SS / hold FF
+     - +2.9 / +3.3 ps
+     - -0.5 / +1.8 ps
+     - -1.7 / +2.9 ps
+   * - global route after repair, setup SS (TNS)
+     - -55.4 ps (-1,184.5)
+     - -56.4 ps (-445.8)
+     - -28.3 ps (-636.2)
+   * - global route after repair, hold FF / SS
+     - -27.1 ps / not recorded
+     - -38.9 ps / not recorded
+     - -31.8 ps / -49.9 ps
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+
+The worst hold at global route (-49.9 ps, slow corner, functional mode
+with ``scan_en`` free as the flow leaves it) is a scan path from
+``u_lms.load_value[12]`` on that free tap, now at 1,304 ps after its
+buffers were removed, to ``g_arm[0].coef[296]/SI`` on a gated tap at
+1,567 ps; the flow repairs hold on the routed database in the eco stage.
+At the fast corner the worst are the merge outputs ``dec_data[32]`` to
+``[37]`` (-13.3 to -22.0 ps) and ``g_arm[0].coef`` scan inputs. Detailed
+routing started at 10:34 with no overflow and setup within -30 ps.
