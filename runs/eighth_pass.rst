@@ -106,4 +106,7 @@ buffers were removed, to ``g_arm[0].coef[296]/SI`` on a gated tap at
 1,567 ps; the flow repairs hold on the routed database in the eco stage.
 At the fast corner the worst are the merge outputs ``dec_data[32]`` to
 ``[37]`` (-13.3 to -22.0 ps) and ``g_arm[0].coef`` scan inputs. Detailed
-routing started at 10:34 with no overflow and setup within -30 ps.
+routing started at 10:34 from the same make command, with no overflow but
+outside the start rule of milestone 3 (setup within about -20 ps, hold
+repaired at global route): setup was 8.3 ps beyond that, and hold was
+left to the eco stage.
