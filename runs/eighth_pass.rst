@@ -110,3 +110,59 @@ routing started at 10:34 from the same make command, with no overflow but
 outside the start rule of milestone 3 (setup within about -20 ps, hold
 repaired at global route): setup was 8.3 ps beyond that, and hold was
 left to the eco stage.
+
+Detailed route
+--------------
+
+Detailed routing on 12 threads took 6,309 s and ended with no violation.
+Its counts by iteration were::
+
+    17,275   2,382   1,762   109   37   17   17   3   3   0
+
+Routed repair, shift session
+----------------------------
+
+The eco stage's extraction and reference sessions put the fast corner's
+reference register of ``clk_core`` at ``g_arm[0].data[64]`` and the slow
+corner's at ``u_bist_control.arm_fail[31]``, 15.3 ps earlier at the slow
+corner, so the shift session's hold margin is 5 + 15.3 = 20.3 ps. On the
+routed database with its extraction, shift mode read::
+
+    fast corner, min paths
+    asynchronous                          -28.0
+    clk_core                              -89.6
+
+(hold at 1,886 endpoints below the margin; the worst
+``g_arm[1].g_merge[2].fail_in[16]``, TNS -9,630 ps).
+
+The session's hold repair brought the shift mode's hold to +20.3 ps at its
+margin with 893 repairs::
+
+    final |       0 |     893 |            0 |    +0.1% |  20.325 |   0.000 | g_arm[0].coef[39]$_DFFE_PP_/SI
+    eco_shift: 3434 cells added, 0 resized, 0 wires removed
+
+and then stopped at the placement check::
+
+    [WARNING DPL-0005] Overlap check failed (526).
+     hold15299 (BUFx2_ASAP7_75t_R) overlaps hold14425 (BUFx2_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+**Cause.** This machine's OpenROAD legalizes the repair's new buffers
+inside ``repair_timing`` (its log shows a detailed placer's summary after
+the first iteration), which can push placed cells aside, while the
+session's site map for ``eco_place`` was made before the repair. New cells
+then went into sites that the map showed as free and that cells moved by
+the repair's own legalization now held. The trial of the seventh pass, on
+the sixth pass's database and the old machine, did not show this. The
+functional repair of the eco stage has the same pattern, and only its
+``detailed_placement`` after ``eco_place`` hid it there, leaving any cell
+moved inside the repair with its old wires. The log's "0 wires removed"
+also says that none of the new cells' nets had a wire left after the
+repair; the next run counts the nets with wires before and after it.
+
+**Fix.** ``eco_record`` notes every cell's place before a repair, and
+``eco_settle`` puts every noted cell back where it was routed, takes the
+new cells out of the map, makes the map again and places the new and
+grown cells into free sites. Both the shift session and the functional
+repair use them. The eco stage was started again at 13:02 on the same
+routed database.

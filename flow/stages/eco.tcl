@@ -136,10 +136,7 @@ foreach name [dict keys $slow_edges] {
 
 # slew, setup and hold on the extracted wires, with the new and grown
 # cells put into free sites
-set known {}
-foreach inst [$block getInsts] {
-  dict set known [$inst getName] [[$inst getMaster] getName]
-}
+set record [eco_record]
 # with the margins of the stages before: without them the sixth pass's
 # sign-off found one pin 0.2 ps over the 320 ps slew limit after the
 # re-route
@@ -148,24 +145,8 @@ report_corners 5_2_eco_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -max_buffer_percent 2
 report_corners 5_2_eco_setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $known $name] || [dict get $known $name] eq [[$inst getMaster] getName]} continue
-  incr resized
-  if {[[$inst getMaster] getWidth] > [[[ord::get_db] findMaster [dict get $known $name]] getWidth]} {
-    lassign [$inst getLocation] x y
-    eco_place $inst $x $y
-  }
-  lappend added $inst
-}
-puts "eco: $resized cells resized"
-foreach inst [$block getInsts] {
-  if {[dict exists $known [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  eco_place $inst $x $y
-  lappend added $inst
-}
+# every routed cell back in place, new and grown cells into free sites
+lappend added {*}[eco_settle $record]
 puts "eco: [llength $added] cells added"
 report_corners 5_2_eco_hold
 

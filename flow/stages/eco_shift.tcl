@@ -34,35 +34,26 @@ report_corners 5_2_eco_shift_before
 
 set block [ord::get_db_block]
 remove_fillers
-eco_site_map
-set known {}
-foreach inst [$block getInsts] {
-  dict set known [$inst getName] [[$inst getMaster] getName]
+set record [eco_record]
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
 }
+puts "eco_shift: [routed_nets] nets with wires before the repair"
 set margin [expr {$hold_margin + max(0.0, -$::flow_shift(clk_core), -$::flow_shift(clk_reg))}]
 puts [format "eco_shift: hold margin %.1f ps" $margin]
 # the cap counts every instance, taps and slices among them: about 980
 # buffers at 2 % on the sixth pass's routed cluster without its fill
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5
 
-# new and grown cells into free sites; their nets lose their wires, which
-# the eco stage's global and detailed routes lay again
-set added {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $known $name]} {
-    if {[dict get $known $name] eq [[$inst getMaster] getName]} continue
-    incr resized
-    if {[[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster [dict get $known $name]] getWidth]} {
-      lappend added $inst
-      continue
-    }
-  }
-  lassign [$inst getLocation] x y
-  eco_place $inst $x $y
-  lappend added $inst
-}
+# every routed cell back in place, new and grown cells into free sites;
+# their nets lose their wires, which the eco stage's global and detailed
+# routes lay again
+set added [eco_settle $record]
+puts "eco_shift: [routed_nets] nets with wires after the repair"
 set destroyed 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -75,7 +66,7 @@ foreach inst $added {
     }
   }
 }
-puts "eco_shift: [expr {[llength $added] - $resized}] cells added, $resized resized, $destroyed wires removed"
+puts "eco_shift: [llength $added] cells added or resized, $destroyed wires removed"
 global_connect
 check_placement -verbose
 report_corners 5_2_eco_shift_hold

@@ -88,3 +88,67 @@ proc eco_place {inst x y} {
   if {$status in {FIRM LOCKED}} { $inst setPlacementStatus $status }
   lappend ::eco_used($place_y) [list $place_x [expr {$place_x + $width}]]
 }
+
+# Where every cell stands before a repair. The kit's repair_timing of this
+# OpenROAD legalizes its new buffers itself, and at the eighth pass the
+# shift session's hold repair left 526 overlaps after eco_place, between
+# cells that the site map, made before the repair, did not know where to
+# find: eco_settle puts every cell of the record back where it was routed
+# and only then places the new and grown cells into free sites.
+proc eco_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+  return $record
+}
+
+# returns the new and resized cells (whose nets the caller routes again),
+# and logs what it did
+proc eco_settle {record} {
+  set block [ord::get_db_block]
+  set restored 0
+  set resized {}
+  set grown {}
+  set new {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $record $name]} {
+      lappend new [list $inst [$inst getLocation]]
+      continue
+    }
+    lassign [dict get $record $name] location orient status master
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
+      incr restored
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $inst
+      if {[[$inst getMaster] getWidth] > [[[ord::get_db] findMaster $master] getWidth]} {
+        lappend grown $inst
+      }
+    }
+  }
+  # the new cells leave the site map; the grown ones keep their old place
+  # in it, which is then left empty
+  foreach entry $new {
+    [lindex $entry 0] setPlacementStatus NONE
+  }
+  eco_site_map
+  foreach inst $grown {
+    lassign [$inst getLocation] x y
+    eco_place $inst $x $y
+  }
+  set added $resized
+  foreach entry $new {
+    lassign $entry inst location
+    eco_place $inst {*}$location
+    lappend added $inst
+  }
+  puts "eco: $restored cells moved by the repair put back, [llength $resized] resized ([llength $grown] grown and placed again), [llength $new] new cells placed"
+  return $added
+}
