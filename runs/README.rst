@@ -328,11 +328,29 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      -
      -
+   * - eighth_pass, slice
+     - full sign-off
+     - +7.9
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 9,820
+     - 75,994
+   * - eighth_pass, cluster
+     - global route, repaired
+     - -28.3
+     - -636.2
+     - -31.8
+     - 0
+     -
+     - 6,263
+     - 37,756
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
 signoff_first_pass.rst, second_pass.rst, third_pass.rst, fourth_pass.rst,
 routed_eco.rst, slice_rebuild.rst, fifth_pass.rst, sixth_pass.rst, bist_final.rst,
-power_loads.rst, slice_ir.rst, seventh_pass.rst. The slice's slack from the flow's own extraction and
+power_loads.rst, slice_ir.rst, seventh_pass.rst, eighth_pass.rst. The slice's slack from the flow's own extraction and
 from sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.
