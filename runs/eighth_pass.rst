@@ -166,3 +166,17 @@ new cells out of the map, makes the map again and places the new and
 grown cells into free sites. Both the shift session and the functional
 repair use them. The eco stage was started again at 13:02 on the same
 routed database.
+
+The second run of the shift session (13:02) repaired the same 893
+endpoints to the same +20.3 ps, and then::
+
+    eco_shift: 38439 nets with wires before the repair
+    eco: 2766 cells moved by the repair put back, 0 resized (0 grown and placed again), 3434 new cells placed
+    eco_shift: 32656 nets with wires after the repair
+    eco_shift: 3434 cells added or resized, 0 wires removed
+
+and passed the placement check. The repair's own legalization had moved
+2,766 routed cells, and the repair itself took the wires off 5,783 nets,
+which the eco stage's routes lay again. The functional repair was running
+when this record was written; its figures, the final database and the
+cluster's sign-off are not part of this record.
