@@ -184,8 +184,7 @@ Routed repair, functional session
 On the routed database with its extraction and the shift session's
 buffers (report ``5_2_eco_before``), setup read -84.5 ps at the slow
 corner (TNS -10,231 ps) against -28.3 ps at global route, a loss of 56.2
-ps to detailed routing (the sixth pass lost about 35 ps on its worst
-path), and hold -17.4 ps at the fast corner. The setup repair reached its
+ps to detailed routing, and hold -17.4 ps at the fast corner. The setup repair reached its
 20 ps aim (``5_2_eco_setup``: +20.1 ps at the slow corner) and left hold at
 -101.1 ps (slow) and -57.7 ps (fast) for the hold repair after it. The
 hold repair, the re-route, the final database and the cluster's sign-off
