@@ -187,5 +187,29 @@ corner (TNS -10,231 ps) against -28.3 ps at global route, a loss of 56.2
 ps to detailed routing, and hold -17.4 ps at the fast corner. The setup repair reached its
 20 ps aim (``5_2_eco_setup``: +20.1 ps at the slow corner) and left hold at
 -101.1 ps (slow) and -57.7 ps (fast) for the hold repair after it. The
-hold repair, the re-route, the final database and the cluster's sign-off
-were still to run when this record was written and are not part of it.
+hold repair then stopped the stage at its buffer cap (5 % of the
+instances)::
+
+        0 |       0 |       0 |            0 |    +0.0% | -101.139 | -16733.262 | g_arm[1].g_stage[1].u_broadcast.slot_out[2]$_SDFF_PN0_/D
+    final |       0 |    2631 |            0 |    +0.1% | -53.412 | -658.889 | g_arm[1].g_stage[1].u_broadcast.slot_out[2]$_SDFF_PN0_/D
+    [ERROR RSZ-0060] Max buffer count reached.
+    Error: eco.tcl, 147 RSZ-0060
+
+The eighth pass therefore has no repaired routed database, no final
+database and no cluster sign-off; there was no time left in the session
+to run the stage again (about two hours).
+
+**Cause, as far as traced.** Hold at the slow corner is -101.1 ps on
+extracted wires after the setup repair, against -49.9 ps at global route,
+where the worst path ran from a register of the free tap of the input
+stage and LMS to a gated tap's register, 263 ps apart in clock arrival
+once the rebalance session had taken four delay buffers off that free tap
+(its mean was 91.7 ps after the median, with its registers spread over
+more than that). The paths behind the repair's 2,631 buffers were not
+listed before the stage stopped, so that this cause covers them is not
+shown. Two changes follow for the next run: the rebalance must not take
+a tap's registers earlier than the other taps' for the sake of its mean
+(for instance by leaving the large free tap as it is and delaying the
+others to it, or by judging each tap by its earliest registers), and the
+eco stage must catch the repair's cap, report the remaining hold and go
+on to the re-route, so that a stage ends with a database and its reports.
