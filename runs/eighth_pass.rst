@@ -199,17 +199,20 @@ The eighth pass therefore has no repaired routed database, no final
 database and no cluster sign-off; there was no time left in the session
 to run the stage again (about two hours).
 
-**Cause, as far as traced.** Hold at the slow corner is -101.1 ps on
-extracted wires after the setup repair, against -49.9 ps at global route,
-where the worst path ran from a register of the free tap of the input
-stage and LMS to a gated tap's register, 263 ps apart in clock arrival
-once the rebalance session had taken four delay buffers off that free tap
-(its mean was 91.7 ps after the median, with its registers spread over
-more than that). The paths behind the repair's 2,631 buffers were not
-listed before the stage stopped, so that this cause covers them is not
-shown. Two changes follow for the next run: the rebalance must not take
-a tap's registers earlier than the other taps' for the sake of its mean
-(for instance by leaving the large free tap as it is and delaying the
-others to it, or by judging each tap by its earliest registers), and the
-eco stage must catch the repair's cap, report the remaining hold and go
-on to the re-route, so that a stage ends with a database and its reports.
+**Cause, as far as traced.** Before the setup repair, hold on extracted
+wires was +20.2 ps at the slow corner and -17.4 ps at the fast one
+(``5_2_eco_before``); after it, -101.1 and -57.7 ps (``5_2_eco_setup``),
+with the worst at ``g_arm[1].g_stage[1].u_broadcast.slot_out[2]`` in both
+the setup report and the hold repair's log. So the setup repair, not the
+routing, took about 120 ps of hold at the slow corner. Its moves include
+removing buffers, and the database it worked on carries the hold buffers
+of the tree stage and of the shift session, so taking hold buffers off
+setup-critical paths is the likely mechanism; the session did not list
+the paths, so this is not shown. At global route the worst hold (-49.9
+ps, slow) ran from the free tap of the input stage and LMS, from which
+the rebalance session had taken four delay buffers, to a gated tap,
+which may add to it. Changes for the next run: the setup repair with
+``-skip_buffer_removal`` (an option of this OpenROAD's ``repair_timing``),
+the paths of the hold repair listed before it, and the eco stage catching
+the repair's cap, reporting the hold left and going on to the re-route,
+so that the stage always ends with a database and its reports.
