@@ -142,9 +142,19 @@ set record [eco_record]
 # re-route
 repair_design -slew_margin 10 -cap_margin 10
 report_corners 5_2_eco_electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -max_buffer_percent 2
+# without buffer removal: at the eighth pass the setup repair took the
+# slow corner's hold from +20.2 to -101.1 ps on a database that carries
+# the tree stage's and the shift session's hold buffers
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -max_buffer_percent 2 \
+  -skip_buffer_removal
 report_corners 5_2_eco_setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+report_hold_paths 5_2_eco_setup
+# the cap stops the repair with an error (RSZ-0060, eighth pass): the
+# stage then reports the hold left and goes on, so that it always ends
+# with a database and its reports
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 # every routed cell back in place, new and grown cells into free sites
 lappend added {*}[eco_settle $record]
 puts "eco: [llength $added] cells added"

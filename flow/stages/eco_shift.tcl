@@ -47,7 +47,9 @@ set margin [expr {$hold_margin + max(0.0, -$::flow_shift(clk_core), -$::flow_shi
 puts [format "eco_shift: hold margin %.1f ps" $margin]
 # the cap counts every instance, taps and slices among them: about 980
 # buffers at 2 % on the sixth pass's routed cluster without its fill
-repair_timing -hold -hold_margin $margin -max_buffer_percent 5
+if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
+  puts "eco_shift: hold repair stopped: $message"
+}
 
 # every routed cell back in place, new and grown cells into free sites;
 # their nets lose their wires, which the eco stage's global and detailed
