@@ -217,7 +217,7 @@ the paths of the hold repair listed before it, and the eco stage catching
 the repair's cap, reporting the hold left and going on to the re-route,
 so that the stage always ends with a database and its reports.
 
-The first and third of these are in the flow since commit c6a697a's
-successor (the setup repair's option, the hold paths after it in report
+The first and third of these are in the flow since commit 41dcf43
+(the setup repair's option, the hold paths after it in report
 ``5_2_eco_setup.hold``, and the caught cap in both sessions); they have
 not been run on the cluster. The rebalance session is unchanged.
