@@ -1,6 +1,6 @@
 # units: ps and fF, from the kit's liberty
 
-# clk_core, 900 MHz, gated at the root of the strip in the west block
+# clk_core, 900 MHz, gated at the centre of the strip
 create_clock -name clk_core -period 1111 [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]

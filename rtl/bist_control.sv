@@ -36,6 +36,8 @@ module bist_control (
   logic       slices_done;
   logic [47:0] arm_fail;
   logic [1:0]  arm_failed;
+  logic        finish_q;
+  logic        done_q;
 
   synchronizer #(
     .STAGES (2),
@@ -119,20 +121,38 @@ module bist_control (
       slice_start <= (state == RUN) & (run_count == START_CYCLE);
   end
 
-  // fail rises before done and falls after it, so the port never shows done without its fail
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finish_q <= 1'b0;
+    else
+      finish_q <= state == FINISH;
+  end
+
+  // not reset, so that it still holds done's last value during a reset
+  always_ff @(posedge clk) begin
+    done_q <= done;
+  end
+
+  // The register port takes done and fail through separate synchronizers,
+  // whose delays may differ by up to a core cycle. Each of the two changes
+  // only while the other has been steady for two cycles: fail takes the
+  // result as the march ends and done rises two cycles later, and fail is
+  // cleared, for a new run or by a reset, only after done has been low for
+  // two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      fail <= 1'b0;
+      if (!done & !done_q)
+        fail <= 1'b0;
     end else begin
       if (request & (state == IDLE))
         done <= 1'b0;
-      else if (state == FINISH)
+      else if (finish_q)
         done <= 1'b1;
-      if (state == DRAIN)
-        fail <= 1'b0;
-      else if ((state == RUN) & (run_count == SETTLE_CYCLES) & slices_done)
+      if ((state == RUN) & (run_count == SETTLE_CYCLES) & slices_done)
         fail <= |arm_failed;
+      else if (((state == DRAIN) | (state == RUN)) & !done & !done_q)
+        fail <= 1'b0;
     end
   end
 

@@ -24,6 +24,7 @@ module register_port (
   logic served_sync;
   logic bist_done_sync;
   logic bist_fail_sync;
+  logic result_hidden;
   logic issue;
   logic bist_start_q;
 
@@ -83,17 +84,27 @@ module register_port (
     end
   end
 
+  // the result is synchronized without the port reset, so that the port
+  // knows the result that it finds there and keeps it off the pins
   synchronizer #(
     .STAGES (2),
     .WIDTH  (2)
   ) u_bist_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({core_bist_fail, core_bist_done}),
     .q     ({bist_fail_sync, bist_done_sync})
   );
 
-  assign bist_done = bist_done_sync;
-  assign bist_fail = bist_done_sync & bist_fail_sync;
+  // after a port reset the pins wait for the next run's result
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_hidden <= 1'b1;
+    else if (!bist_done_sync)
+      result_hidden <= 1'b0;
+  end
+
+  assign bist_done = bist_done_sync & ~result_hidden;
+  assign bist_fail = bist_done_sync & bist_fail_sync & ~result_hidden;
 
 endmodule

@@ -2,7 +2,7 @@ CHECKS_DIR ?= build/checks
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: reset-x late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster
+.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster
 
 # reset simulation of the rtl from an unknown start
 RESET_X_RTL ?= rtl
@@ -21,6 +21,18 @@ reset-x:
 	$(VVP) -n $(RESET_X_DIR)/reset_x.vvp > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; \
 	  grep -E '^(reset-x|  )' $(RESET_X_DIR)/reset_x.log; \
 	  test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_DIR)/reset_x.log
+
+# bist control and register port alone, with one result level trailing the
+# other by a core cycle, as the crossing's maximum delay allows
+BIST_RESULT_DIR ?= $(CHECKS_DIR)/bist_result
+BIST_RESULT_RTL := rtl/bist_control.sv rtl/register_port.sv rtl/synchronizer.sv
+
+bist-result:
+	@rm -rf $(BIST_RESULT_DIR) && mkdir -p $(BIST_RESULT_DIR)
+	$(IVERILOG) -g2012 -s bist_result_tb -o $(BIST_RESULT_DIR)/bist_result.vvp $(BIST_RESULT_RTL) tb/bist_result_tb.sv
+	$(VVP) -n $(BIST_RESULT_DIR)/bist_result.vvp > $(BIST_RESULT_DIR)/bist_result.log 2>&1; status=$$?; \
+	  grep '^bist-result' $(BIST_RESULT_DIR)/bist_result.log; \
+	  test $$status -eq 0 && grep -q '^bist-result: PASS' $(BIST_RESULT_DIR)/bist_result.log
 
 # share of slvt cells per level and over the whole cluster
 VT_SLICE_ODB ?= $(BUILD_ROOT)/mlse_slice/6_final.odb

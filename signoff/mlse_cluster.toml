@@ -6,6 +6,11 @@ synth = "build/mlse_cluster/synth.v"
 odb = "build/mlse_cluster/6_final.odb"
 gds = "build/mlse_cluster/6_final.gds"
 
+# power and drop at full load, on the workload's steady traffic
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]

@@ -7,6 +7,11 @@ synth = "build/mlse_slice/synth.v"
 odb = "build/mlse_slice/6_final.odb"
 gds = "build/mlse_slice/6_final.gds"
 
+# power and drop at full load, on the workload's steady traffic
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]

@@ -31,6 +31,11 @@ module mlse_cluster_tb;
   localparam int LATENCY = 210;
   localparam int LMS_UPDATE = 222;
   localparam int BIST_CYCLES = 1000;
+  localparam int MARCH_CYCLES = 408;
+
+  // the workload's steady traffic, whole 128-cycle periods, on which power is judged
+  localparam int POWER_FROM_CYCLE = 384;
+  localparam int POWER_TO_CYCLE = 896;
 
   // the case used by the runs that replay traffic around resets and BIST
   localparam string REPLAY_CASE = "idle_after";
@@ -129,6 +134,7 @@ module mlse_cluster_tb;
   bit reg_check_on = 1'b0;
   bit bist_done_allowed = 1'b0;
   bit bist_fail_allowed = 1'b0;
+  bit bist_fail_expected = 1'b0;
   logic previous_ack = 1'b0;
   logic [31:0] previous_rdata = '0;
   realtime last_ack_rise = -1.0;
@@ -397,6 +403,9 @@ module mlse_cluster_tb;
     end
     if (bist_fail && !bist_done) begin
       fail("bist_fail high without bist_done");
+    end
+    if (bist_done && !bist_fail && bist_fail_expected) begin
+      fail("bist_done high with bist_fail low after a failing run");
     end
     if (bist_done && !bist_done_allowed) begin
       fail("bist_done high with no BIST requested");
@@ -706,6 +715,16 @@ module mlse_cluster_tb;
     case_base = cycle + 2;
     check_mode = CHECK_CASE;
     drive_mode = DRIVE_CASE;
+    if (test_name == "workload") begin
+      fork
+        begin
+          wait_cycle(case_base + POWER_FROM_CYCLE);
+          $display("FIGURE power_from_ns %0.3f", $realtime);
+          wait_cycle(case_base + POWER_TO_CYCLE);
+          $display("FIGURE power_to_ns %0.3f", $realtime);
+        end
+      join_none
+    end
     probe = status_probe ? status_probe_line() : -1;
     if (probe >= 0) begin
       logic [31:0] status;
@@ -1382,6 +1401,15 @@ module mlse_cluster_tb;
     reg_expect(ADDR_BLOCKS, blocks, {"BLOCKS after ", what});
   endtask
 
+  // the first rise after a request must be the end of its own march
+  task automatic wait_bist_done_fresh(realtime requested, string what);
+    wait_bist_done(requested, what);
+    if ($realtime < requested + MARCH_CYCLES * period_ns) begin
+      fail($sformatf("%s: bist_done rose %0.1f ns after the request, before its march could end", what,
+                     $realtime - requested));
+    end
+  endtask
+
   task automatic wait_bist_done_low(realtime requested, string what);
     while (bist_done !== 1'b0) begin
       @(negedge clk_reg);
@@ -1399,7 +1427,7 @@ module mlse_cluster_tb;
     int starts [$];
     logic [31:0] blocks;
     load_case(REPLAY_CASE);
-    watchdog_ns = (stim_count + drain_cycles + 8000) * period_ns + 60000.0;
+    watchdog_ns = (stim_count + drain_cycles + 10000) * period_ns + 60000.0;
     power_up();
     bist_done_allowed = 1'b1;
     if (bist_done !== 1'b0) begin
@@ -1518,6 +1546,31 @@ module mlse_cluster_tb;
       fail("bist_done or bist_fail high at the end of rst_reg_n");
     end
     reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after rst_reg_n");
+
+    // requests in the first cycle that the port takes them after rst_reg_n:
+    // bist_done rises only at the end of the new run
+    $display("bist: bist_start in the first cycle after rst_reg_n");
+    #1.7;
+    reg_reset_pulse(REG_RESET_CYCLES);
+    @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
+    @(negedge clk_reg);
+    bist_start = 1'b1;
+    requested = $realtime;
+    wait_bist_done_fresh(requested, "bist_start just after rst_reg_n");
+    bist_start = 1'b0;
+    reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after the run that followed rst_reg_n");
+
+    $display("bist: BIST_CONTROL in the first cycle after rst_reg_n");
+    #1.7;
+    reg_reset_pulse(REG_RESET_CYCLES);
+    @(posedge clk_reg);
+    requested = $realtime;
+    fork
+      reg_wr(ADDR_BIST_CONTROL, 32'h0000_0001);
+      wait_bist_done_fresh(requested, "BIST_CONTROL just after rst_reg_n");
+    join
+    reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after the write that followed rst_reg_n");
   endtask
 
   // One SRAM carries a stuck-at-1 cell (+sram_fault names it). The march must
@@ -1549,6 +1602,7 @@ module mlse_cluster_tb;
     if (bist_fail !== 1'b1) begin
       fail("bist_fail low with a faulty SRAM");
     end
+    bist_fail_expected = 1'b1;
     reg_expect(ADDR_STATUS, 32'h0000_000c, "STATUS after a failing BIST");
     reg_expect(ADDR_BIST_FAIL_LO, fail_low, "BIST_FAIL_LO after a failing BIST");
     reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after a failing BIST");
@@ -1571,6 +1625,17 @@ module mlse_cluster_tb;
       fail("second faulty run: bist_fail low");
     end
     reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after the second run");
+
+    // rst_core_n alone clears the result, and the pins never show it as a pass
+    $display("bist_fault: rst_core_n after a failing run");
+    #0.9;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail("bist_done or bist_fail high at the end of rst_core_n");
+    end
+    wait_until(core_ready_time());
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after rst_core_n following a failing run");
+    reg_expect(ADDR_BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI after rst_core_n");
   endtask
 
   // test selection
