@@ -316,22 +316,33 @@ one per broadcast stage.
      - 32 ``clk_core`` cycles with the clock running
      - Every core register, the LMS taps and all blocks in flight are
        cleared, and ``dec_valid`` stays low until new traffic. The core is
-       ready 16 cycles after the release. Until then markers are ignored
-       and register requests are held.
+       ready from the 16th rising edge of ``clk_core`` after ``rst_core_n``
+       rises. Until then markers are ignored and register requests are
+       held. A ``bist_start`` edge that ``clk_reg`` samples before the core
+       is ready requests nothing, and every edge sampled from then on is a
+       request. ``bist_done`` and ``bist_fail`` are low from the second
+       ``clk_reg`` edge after the second ``clk_core`` edge of the reset, and
+       stay low until a BIST run ends.
    * - ``rst_reg_n``
      - ``clk_reg``
      - 4 ``clk_reg`` cycles with the clock running
-     - ``reg_ack``, ``bist_done`` and ``bist_fail`` go low and ``reg_req``
-       is ignored until 3 ``clk_reg`` cycles after the release. Traffic and
-       the core registers are not affected.
+     - ``reg_ack`` goes low and ``reg_req`` is ignored until 3 ``clk_reg``
+       cycles after the release. ``bist_done`` and ``bist_fail`` are low
+       from the first ``clk_reg`` edge of the reset and stay low until a
+       BIST run requested after the reset, or running at it, ends. STATUS
+       keeps the earlier result. A ``bist_start`` edge during the reset, or
+       first sampled by one of the first three ``clk_reg`` edges after the
+       release, requests nothing, and a pin still high then needs a new
+       edge. Traffic and the core registers are not affected.
 
 Thirty-two core cycles cover the synchronizer, the slice reset pipeline and
 two ``clk_reg`` cycles for the acknowledge path. Both resets may be
-asserted together, in any order and with any overlap. Words already in the
-output stage leave, so ``dec_valid`` may stay high for up to 8 core cycles
-after ``rst_core_n`` is asserted. The host's duties around each reset (a
-request held low, repeated or kept stable) are given in the interface
-description, Register port handshake, and the specification, Resets.
+asserted together, in any order and with any overlap. Once ``rst_core_n``
+is asserted, the decision word due at the next rising edge of ``clk_core``
+still leaves, and ``dec_valid`` and ``dec_data`` are zero from the edge after
+it. The host's duties around each reset (a request repeated or kept stable)
+are given in the interface description, Register port handshake, and the
+specification, Resets.
 
 In ``func`` the path from each reset pin is bounded to one core cycle with
 no hold check. With ``test_mode`` at 1 each synchronizer passes its reset
@@ -457,15 +468,24 @@ BIST
 
 BIST runs a march on all 48 SRAMs at once, in ``func`` on ``clk_core``. A
 rising edge on ``bist_start`` or a write of 1 to BIST_CONTROL.start requests
-it. Both together give one run, and a request while BIST runs is ignored.
+it. Both together give one run, and a request while BIST runs is ignored. A
+write makes the request in its access cycle, and a ``bist_start`` edge in the
+``clk_core`` cycle that begins at the second ``clk_core`` edge after the
+``clk_reg`` edge that samples it.
 
-#. From the request on, markers are ignored and blocks that arrive are
-   dropped without ``dec_valid``.
-#. BIST starts once no block is in flight and takes at most 1,000 core
-   cycles.
-#. ``bist_done`` rises at the end, with ``bist_fail`` high if any SRAM
-   failed. Both stay until the next request.
-#. Traffic resumes at the first marker after the end, as a first block.
+#. Marker words on the pins from two cycles before the request on are
+   ignored, and their blocks are dropped without ``dec_valid``.
+   ``bist_done`` falls at the second ``clk_reg`` edge after the request
+   cycle.
+#. BIST starts in the second cycle after the request or in the cycle in
+   which the last accepted block has its last decision word on the pins,
+   whichever is later, and ends 408 core cycles after it starts.
+#. STATUS.bist_done rises one cycle after the end, and ``bist_done`` rises
+   at the second ``clk_reg`` edge after that, with ``bist_fail`` high if any
+   SRAM failed. Both stay until the next request or reset, and change
+   together at the pins.
+#. Marker words on the pins are taken again from three cycles before the
+   end, and traffic resumes at the first of them as a first block.
 
 ``bist_start``, ``bist_done`` and ``bist_fail`` are on ``clk_reg``. The same
 result is read from STATUS (``bist_busy``, ``bist_done``, ``bist_fail``) and

@@ -104,12 +104,15 @@ Cluster ports
      - out
      - 1
      - ``clk_reg``
-     - High from the end of a BIST run until the next request.
+     - High from the end of a BIST run until the next request or reset.
+       Low after either reset until a later run ends (specification,
+       Resets).
    * - ``bist_fail``
      - out
      - 1
      - ``clk_reg``
-     - With ``bist_done``: some SRAM failed.
+     - With ``bist_done``: some SRAM failed. Low while ``bist_done`` is
+       low.
    * - ``scan_en``
      - in
      - 1
@@ -154,20 +157,23 @@ Register port handshake
 
 When the core is ready, ``reg_ack`` rises within 12 ``clk_reg`` cycles of
 ``reg_req`` rising and falls within 12 cycles of ``reg_req`` falling.
-``reg_rdata`` is zero while ``reg_ack`` is low. Unaligned addresses are
-unlisted addresses, and the write-only BIST_CONTROL reads as zero.
+``reg_rdata`` is zero while ``reg_ack`` is low and after a write. Unaligned
+addresses are unlisted addresses, and the write-only BIST_CONTROL reads as
+zero.
 
-While ``rst_reg_n`` is asserted the host must hold ``reg_req`` low. A request
-that had not been acknowledged when ``rst_reg_n`` was asserted is repeated by
-the host after the release. A request still high at the release is taken as a
-new request, so a host that keeps ``reg_req`` high through the reset must keep
-its address and data too.
+``reg_req`` is ignored while ``rst_reg_n`` is asserted. A request that had
+not been acknowledged when ``rst_reg_n`` was asserted is repeated by the host
+after the release. A request still high at the release is taken as a new
+request, so a host that keeps ``reg_req`` high through the reset must keep its
+address and data too.
 
 A core reset does not repeat a request whose ``reg_ack`` reached the pin
 before ``rst_core_n`` was asserted. For a request acknowledged during the
-reset either outcome is allowed, and ``dec_valid`` may still be high for up to
-8 core cycles after ``rst_core_n`` is asserted, as words already in the
-output stage leave.
+reset either outcome is allowed.
+
+Once ``rst_core_n`` is asserted, the decision word due at the next rising
+edge of ``clk_core`` still leaves, and ``dec_valid`` and ``dec_data`` are zero
+from the edge after it.
 
 Registers
 ---------
@@ -198,8 +204,9 @@ and are acknowledged. Unlisted bits read as zero.
      - STATUS
      - RO
      - 0
-     - bit 0 traffic (a window is open), bit 1 bist_busy (requested or
-       running), bit 2 bist_done, bit 3 bist_fail.
+     - bit 0 traffic (from the marker that starts traffic until traffic
+       ends, and not cleared by a late marker), bit 1 bist_busy (requested
+       or running), bit 2 bist_done, bit 3 bist_fail.
    * - 0x00C
      - MARKER_ERRORS
      - RW
@@ -280,7 +287,8 @@ Requests that meet
    * - BIST requested while blocks are in flight
      - The blocks in flight finish and leave. BIST then starts.
    * - marker during a BIST request or run
-     - Ignored, not counted. The block is dropped.
+     - Ignored, not counted. The block is dropped. Its words are ordinary
+       valid words for windows still open.
    * - ``bist_start`` edge and a BIST_CONTROL write together
      - One BIST run.
    * - BIST requested while BIST runs

@@ -24,8 +24,9 @@ Engine 0 serves polarization X and engine 1 serves Y, so block *b* of both
 polarizations goes to slice *b* mod 8. Each engine gets a new window every
 128 cycles and runs its add-compare-select (ACS) recursion at one symbol per
 cycle without a gap. The cluster therefore handles ENGINES x 6 = 12 symbols
-per cycle. With ``ENGINES`` = 1 a slice has engine 0 only and the Y half of
-its decision word is zero. That value only shows that the range elaborates.
+per cycle. With ``ENGINES`` = 1 a slice has engine 0 only, and the Y half of
+its decision word and error-sum words 6 to 11 are zero. That value only shows
+that the range elaborates.
 
 An engine is a pipeline of the units below. Only the ACS holds a loop from one
 symbol to the next. Every other unit is feed-forward.
@@ -420,7 +421,9 @@ the slice's pins.
      - The window started by the last ``seq_capture`` is discarded. Its half
        of the buffer is used by the next window.
    * - ``seq_close``
-     - Traffic has ended. The open window takes no more words.
+     - Traffic has ended. The open window takes no more words. Sent only to
+       a slice whose window is open, and never with ``seq_capture`` or
+       ``seq_cancel``.
    * - ``seq_slot``
      - The output slot of the slice's oldest finished block starts. The slice
        drives word 0 on ``dec_data`` and ``err_data`` two cycles later and
@@ -429,8 +432,14 @@ the slice's pins.
 After ``seq_capture`` the capture writes every valid word until the window
 holds window word 21 or until ``seq_close`` or ``seq_cancel``. A word
 carrying ``seq_close`` is not captured. ``err_valid`` is high with the first
-12 words of the slot. Outside its slot a slice drives ``dec_valid``,
-``dec_data``, ``err_valid`` and ``err_data`` at zero.
+12 words of the slot, and ``err_data`` is zero while ``err_valid`` is low.
+Outside its slot a slice drives ``dec_valid`` and ``dec_data`` at zero.
+
+The first strobe after a reset is sampled no earlier than the 16th rising
+edge of ``clk_core`` after the slice's ``rst_core_n`` rises. From the second
+rising edge after its ``rst_core_n`` falls, and while it stays low, a slice
+drives ``dec_valid``, ``dec_data``, ``err_valid``, ``err_data``,
+``bist_done`` and ``bist_fail`` at zero.
 
 Memories
 --------
@@ -490,18 +499,28 @@ none.
      - 32 ``clk_core`` cycles with the clock running
      - Every core register, the LMS taps and all blocks in flight are
        cleared, so ``dec_valid`` stays low until new traffic. The core is
-       ready 16 cycles after the release. Until then markers are ignored and
-       register requests are held. A register request that was acknowledged
-       before the reset keeps ``reg_ack`` high until ``reg_req`` falls and is
-       not performed again. A request not yet acknowledged is performed once
-       after the core is ready.
+       ready from the 16th rising edge of ``clk_core`` after ``rst_core_n``
+       rises. Until then markers are ignored and register requests are held.
+       A ``bist_start`` edge that ``clk_reg`` samples before the core is
+       ready requests nothing, and every edge sampled from then on is a
+       request. A register request that was acknowledged before the reset
+       keeps ``reg_ack`` high until ``reg_req`` falls and is not performed
+       again. A request not yet acknowledged is performed once after the
+       core is ready. ``bist_done`` and ``bist_fail`` are low from the
+       second ``clk_reg`` edge after the second ``clk_core`` edge of the
+       reset, and stay low until a BIST run ends.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles with the clock running
-     - ``reg_ack``, ``bist_done`` and ``bist_fail`` go low and the register
-       port ignores ``reg_req`` until 3 ``clk_reg`` cycles after the release.
-       Traffic and the core registers are not affected. A request in
-       progress is either performed once or not at all, so the host repeats
-       it.
+     - ``reg_ack`` goes low and the register port ignores ``reg_req`` until
+       3 ``clk_reg`` cycles after the release. ``bist_done`` and
+       ``bist_fail`` are low from the first ``clk_reg`` edge of the reset
+       and stay low until a BIST run requested after the reset, or running
+       at it, ends. STATUS keeps the earlier result.
+       A ``bist_start`` edge during the reset, or first sampled by one of the
+       first three ``clk_reg`` edges after the release, requests nothing, and
+       a pin still high then needs a new edge. Traffic and the core
+       registers are not affected. A request in progress is either
+       performed once or not at all, so the host repeats it.
 
 Thirty-two core cycles cover the two synchronizer stages, the six-stage slice
 reset pipeline and the two ``clk_reg`` cycles (18 core cycles) that the
@@ -530,6 +549,11 @@ cycle and copies it into the register that the port reads in the cycle
 after that. The early and late marker pulses and the end of each delivered
 block are registered once before their counters, so MARKER_ERRORS and BLOCKS
 count an event one cycle after the sequencer or the output stage flags it.
+With cycles counted as in `Tap timing`_ from the cycle of the word on the
+pins, STATUS.traffic changes 4 cycles after the marker that starts traffic
+and 4 cycles after the cycle in which traffic ends. MARKER_ERRORS holds a
+marker error from 6 cycles after its marker word, and BLOCKS holds a block
+from 2 cycles after its last decision word (t_v + 227).
 A clearing write to MARKER_ERRORS in the cycle in which a registered marker
 error reaches its counter wins.
 
@@ -877,16 +901,37 @@ BIST
 ----
 
 A BIST request comes from a rising edge on ``bist_start`` or a write of 1 to
-BIST_CONTROL.start. From the request on, markers are ignored. BIST starts once
-no block is in flight, runs the march below on all 48 SRAMs at once, and ends
-with ``bist_done`` high and ``bist_fail`` high if any SRAM failed. Blocks that
-arrive between the request and the end of BIST are dropped without
-``dec_valid``. Traffic resumes at the first marker after BIST ends, as a first
-block.
+BIST_CONTROL.start. A write makes the request in its access cycle. A
+``bist_start`` edge makes it in the ``clk_core`` cycle that begins at the
+second ``clk_core`` edge after the ``clk_reg`` edge that samples it.
+
+Marker words on the pins from two cycles before the request on are ignored,
+which for ``bist_start`` means from the word sampled by the first
+``clk_core`` edge after the ``clk_reg`` edge that samples the pin. Their
+blocks are dropped without ``dec_valid``. ``bist_done`` falls at the second
+``clk_reg`` edge after the request cycle. That is two ``clk_reg`` cycles after
+the edge that samples ``bist_start``, and for a write it is before the
+write's ``reg_ack`` rises.
+
+BIST starts in the second cycle after the request or in the cycle in which
+the last accepted block has its last decision word on the pins, whichever is
+later. It runs the march below on all 48 SRAMs at once and ends 408 core
+cycles after it starts, when STATUS.bist_busy falls. Marker words on the pins
+are taken again from three cycles before that end, and traffic resumes at
+the first of them as a first block. STATUS.bist_done rises one cycle after
+the end, and ``bist_done`` rises at the second ``clk_reg`` edge after that,
+with ``bist_fail`` high if any SRAM failed.
+
+The two result levels cross to ``clk_reg`` through separate synchronizer
+flops, and their maximum delay lets one arrive up to a core cycle after the
+other. Each level therefore changes only while the other has been steady for
+two core cycles. The fail level takes the result two cycles before the done
+level rises, and it is cleared, for a new run or by ``rst_core_n``, two
+cycles after the done level has fallen. ``bist_done`` and ``bist_fail``
+then change together at the pins in every case.
 
 The march is ascending w0; ascending r0 w1; ascending r1 w0; descending r0 w1;
-descending r1 w0; ascending r0, with all-zero and all-one words. It takes at
-most 1,000 core cycles.
+descending r1 w0; ascending r0, with all-zero and all-one words.
 
 Floorplan
 ---------

@@ -123,11 +123,15 @@ every run.
        block.
    * - ``bist``
      - BIST from idle by register and by pin, markers during BIST dropped,
-       traffic resumed after it, and a request while blocks are in flight
-       (R4, R13).
+       traffic resumed after it, a request while blocks are in flight, and
+       a request by pin and by register in the first cycle that the port
+       takes it after ``rst_reg_n``, whose ``bist_done`` may rise only a
+       march after the request (R4, R13).
    * - ``bist_fault``
      - One SRAM with a stuck-at-1 cell (``+sram_fault``): the march fails
-       and flags exactly that SRAM.
+       and flags exactly that SRAM, and ``rst_core_n`` alone then clears
+       the result. Once a run has failed, ``bist_done`` high with
+       ``bist_fail`` low fails the run.
 
 The SRAM model takes ``+sram_fault=PART,...`` and gives the instance whose
 path contains every part a stuck-at-1 cell at word 37, bit 41. No other run
@@ -215,6 +219,17 @@ window, as the SRAM access counts of all eight slices show. Each SRAM counts
 idle or half load exceeds the specification's limits, or when a dump, report
 or count is missing or does not span its window. Glitch power is left out,
 because the netlists are simulated without delays.
+
+``make bist-result`` simulates the BIST control and the register port
+alone in Icarus Verilog, with the done or the fail level held back by one
+core cycle on its way to the port, as far as the crossing's maximum delay
+allows. Over 16 phases of ``clk_reg`` it runs a core reset after a failing
+run, a new request after a failing run and a request just after a port
+reset, and fails when the pins show ``bist_done`` with a ``bist_fail``
+other than the run's, ``bist_fail`` without ``bist_done``, or
+``bist_done`` after a port reset before a new run has ended. A zero-delay
+run of the whole cluster cannot show the first of these. It is part of
+``make test``.
 
 ``make reset-x`` simulates the cluster's RTL in Icarus Verilog from an
 all-unknown state, releases both resets after their minimum lengths and checks
