@@ -81,6 +81,10 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# at the core pitch the rows beside the sram column end 4 um past their
+# last strap, so a second set at four times the pitch puts a pair just
+# inside those row ends
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 20.5
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
