@@ -144,3 +144,13 @@ On a clean clone of 3003d8b (the new ``resets`` check) in the same way,
 at nice 19 beside the release run's detailed routing on 12 threads and a
 DRC draw, it ended with exit status 0 after
 2,554 s (the cluster's mutants 2,549 s, the longest part).
+
+New machine, BIST result mend: ``.ci/run`` on a clean clone of b40010d
+(the BIST result mend, the power window, ``make bist-result`` in
+``make test`` and the slice grid change) with an empty HOME and only PATH,
+HOME, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment, at nice 19
+beside the slice's detailed routing on 8 threads, ended with exit status 0
+after 1,253 s. ``bist-result`` passed (144 trials, 0 errors), design,
+bench and coverage passed at both levels, mutants passed at both (slice
+378 s, cluster 1,248 s), the early runs and the floorplan and chain check
+passed.
