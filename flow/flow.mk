@@ -56,7 +56,7 @@ flow-force:
   $(BUILD_ROOT)/%/4_cts.odb $(BUILD_ROOT)/%/groute.sum $(BUILD_ROOT)/%/route.sum $(BUILD_ROOT)/%/final.sum \
   $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb\
   $(BUILD_ROOT)/%/eco_shift.sum $(BUILD_ROOT)/%/5_2_eco_shift.odb $(BUILD_ROOT)/%/eco.sum $(BUILD_ROOT)/%/5_3_eco.odb \
-  $(CLUSTER)/vt.sum $(CLUSTER)/5_4_vt.odb
+  $(CLUSTER)/vt.sum $(CLUSTER)/5_4_vt.odb $(SLICE)/hold.sum $(SLICE)/5_4_hold.odb
 
 # The checksum covers the inputs' contents alone, not their paths, so that
 # a level built in another folder can be moved here. The stamp lines run
@@ -218,10 +218,19 @@ $(CLUSTER)/vt.sum: $(CLUSTER)/5_3_eco.odb flow-force
 $(CLUSTER)/5_4_vt.odb: $(CLUSTER)/vt.sum
 	$(call flow_run,mlse_cluster,vt,,$(call openroad_stage,eco_vt))
 
+# the slice's hold swaps on the routed database, which need no new wire
+# (flow/stages/hold_swap.tcl)
+$(SLICE)/hold.sum: $(SLICE)/5_route.odb flow-force
+	$(call flow_stamp,$(SLICE)/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/hold_swap.tcl \
+	  flow/stages/extract.tcl constraints/mlse_slice.func.sdc)
+
+$(SLICE)/5_4_hold.odb: $(SLICE)/hold.sum
+	$(call flow_run,mlse_slice,hold,,$(call openroad_stage,hold_swap))
+
 # final database, netlist and DEF, then the GDS streamed by the flow's
 # klayout script with the kit's cells (and the slice's GDS at the top)
-$(BUILD_ROOT)/%/final.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
-	$(call flow_stamp,$(BUILD_ROOT)/$*/route.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
+$(SLICE)/final.sum: $(SLICE)/5_4_hold.odb flow-force
+	$(call flow_stamp,$(SLICE)/hold.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
 $(CLUSTER)/final.sum: $(CLUSTER)/5_4_vt.odb flow-force
 	$(call flow_stamp,$(CLUSTER)/vt.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final_vt.tcl)

@@ -1,8 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 
-# a level with a repair stage on its routed database ends on that
-load_corners $out_dir/[expr {[file exists flow/$level/routed_eco.tcl] ? "5_3_eco" : "5_route"}].odb
+# the slice ends on the database of its hold swaps
+load_corners $out_dir/5_4_hold.odb
 global_connect
 
 # the final database, its netlist and the DEF that the GDS is streamed from
