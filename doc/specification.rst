@@ -773,6 +773,11 @@ each only where setup and hold at that buffer's registers keep their
 guards; then it speeds up the slowest stage of each path with less than
 10 ps of setup, and the driver of each pin within 30 ps of the slew limit.
 
+The slice has one routed stage of the same kind, for hold alone. On the
+extraction of the routed slice, each path that misses hold gives one data
+cell, nearest its endpoint first, the next slower flavour, where setup
+through that cell keeps 10 ps at the slow corner (runs/eleventh_pass.rst).
+
 The gate sits at the centre rather than at the west edge because the strip
 takes more than a cycle of insertion delay. The gate's enable comes from the
 sequencer and the input stage at the centre, and from there a path back to a
@@ -984,7 +989,11 @@ Power plan
 ----------
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
-on M6. The top adds M7 straps over the slices and the stripes, and an M8 and
+on M6. The M5 straps stand every 5.4 um, where the rows beside the SRAM
+column would end about 4.3 um past their last via stack, because the next
+strap position falls in the SRAM halo. A second set every 21.6 um therefore
+puts a VSS and VDD pair 0.2 um inside the west row ends and 0.35 um inside
+the east row starts. The top adds M7 straps over the slices and the stripes, and an M8 and
 M9 mesh fed from bumps on a 50 um pitch, VDD and VSS alternating. The limit
 of 3 % static drop at 1.25 times full load is 2.4 % at the full-load workload,
 shared as 0.4 % inside the slice and 2.0 % in the top.
@@ -1109,11 +1118,15 @@ databases with the analysis of commit 029397b (``make ir``).
      - 2.455 %
      - 3 %
 
-The sum meets the limit on both rails. The slice's VSS drop at full load
-(0.402 %) is at the 0.4 % set aside for it above, and its excess lies at
-one spot: the west row ends beside the SRAM column, whose rails run about
-4.4 um past their last via stack because the next strap position falls in
-the SRAM's halo, and where four clock buffers share one VSS rail. Sign-off's
-own analysis of the same slice, fed over its whole M6 pin shapes at its own
-power figure, gives 0.217 % (VDD) and 0.302 % (VSS), and 1.48 % and 1.49 %
-in the top.
+The sum meets the limit on both rails. In these figures the slice's VSS
+drop at full load (0.402 %) is at the 0.4 % set aside for it above, with
+its excess at one spot: the west row ends beside the SRAM column, whose
+rails then ran about 4.3 um past their last via stack, where four clock
+buffers share one VSS rail. The strap pair inside those row ends (above)
+was added for it. Sign-off judges each level at full load, on the
+workload's steady traffic, fed over the level's whole pin shapes. It puts
+the eleventh pass's slice, which has that pair, at 0.27 % (VDD) and
+0.26 % (VSS), within its share. The top has not been judged at full load
+yet (its tenth-pass sign-off, over the whole workload run, gave 1.48 %
+and 1.49 %), and ``make ir`` has not been run on the eleventh pass, whose
+cluster is not yet built.

@@ -391,12 +391,31 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 0
      -
      -
+   * - eleventh_pass, slice (new strap pair)
+     - global route
+     - +12.8
+     - 0.0
+     - +5.8
+     - 0
+     -
+     -
+     - 75,942
+   * - eleventh_pass, slice
+     - sign-off, hold swap in
+     - +9.6
+     - 0.0
+     - +1.9
+     -
+     - 0
+     - 9,742.8
+     - 76,004
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
 signoff_first_pass.rst, second_pass.rst, third_pass.rst, fourth_pass.rst,
-routed_eco.rst, slice_rebuild.rst, fifth_pass.rst, sixth_pass.rst, bist_final.rst,
-power_loads.rst, slice_ir.rst, seventh_pass.rst, eighth_pass.rst, ninth_pass.rst,
-tenth_pass.rst, release.rst. The slice's slack from the flow's own extraction and
-from sign-off's differ; sign-off's is the one that counts. Hold is at the fast
+routed_eco.rst, slice_rebuild.rst, fifth_pass.rst, sixth_pass.rst,
+bist_final.rst, power_loads.rst, slice_ir.rst, seventh_pass.rst,
+eighth_pass.rst, ninth_pass.rst, tenth_pass.rst, release.rst, bist_result.rst,
+eleventh_pass.rst. The slice's slack from the flow's own extraction and from
+sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.

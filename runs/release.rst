@@ -79,3 +79,13 @@ repair's second stage takes about two hours, longer than the session had
 left, so the run is resumed in the next one.
 Release 1.0 is not tagged, and the README's figures still come from the
 tenth pass's own builds.
+
+Lost with the machine
+---------------------
+
+The next session began on a new machine with an empty cache: the release
+run's checkout and build folder were gone, with its cluster in detailed
+routing or later. Its figures up to the cluster's global route stand as
+recorded above. Commit ae85e40 also predates the BIST result mend
+(2f657f9), so a release of the current design needs a new run from a
+clean checkout of a later commit, which has not been started.

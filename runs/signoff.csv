@@ -16,16 +16,18 @@ mlse_cluster,synth_cells,21726
 mlse_cluster,timed_endpoints,21732
 mlse_cluster,wire_length_um,1.03489e+06
 mlse_slice,bench_latency_cycles,210
+mlse_slice,bench_power_from_ns,1186.55
+mlse_slice,bench_power_to_ns,1755.38
 mlse_slice,bench_symbols_per_cycle,12
-mlse_slice,cell_area_um2,9742.04
+mlse_slice,cell_area_um2,9742.75
 mlse_slice,core_area_um2,21104.8
 mlse_slice,die_area_um2,21859.2
 mlse_slice,excepted_endpoints,0
 mlse_slice,exceptions,4
-mlse_slice,hold_slack_ns,0.002247
+mlse_slice,hold_slack_ns,0.001941
 mlse_slice,period_ns,1.111
-mlse_slice,power_mw,37.6943
-mlse_slice,setup_slack_ns,0.00789
+mlse_slice,power_mw,61.0777
+mlse_slice,setup_slack_ns,0.009553
 mlse_slice,synth_cells,71580
 mlse_slice,timed_endpoints,28866
-mlse_slice,wire_length_um,372687
+mlse_slice,wire_length_um,373294

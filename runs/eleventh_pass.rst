@@ -1,0 +1,114 @@
+Eleventh pass: the BIST result mend, rebuilt from a clean machine
+=================================================================
+
+The session started on a new machine with an empty cache, so every
+database of the tenth pass and of the release run was gone. Both levels
+are rebuilt from committed files: the slice on the RTL it had (its RTL is
+unchanged since the eighth pass) with a changed grid and a new hold stage,
+the cluster on the RTL of 2f657f9, which mends the BIST result at the
+register port (runs/bist_result.rst). Sign-off of both levels now takes
+power and IR on the workload's steady traffic (FIGURE power_from_ns and
+power_to_ns, case cycles 384 to 896), that is at full load, where it used
+to take the whole workload run.
+
+Slice grid
+----------
+
+The project's own analysis of the tenth pass put the slice's VSS drop at
+full load at 0.402 %, against its share of 0.4 %, with the excess at the
+west row ends beside the SRAM column, 4.3 um past their last via stack
+(runs/slice_ir.rst). Commit b40010d adds a second set of M5 straps at four
+times the core pitch, which puts a pair 0.2 um inside those row ends and
+0.35 um inside the east row starts. The slice was built twice side by side
+from synthesis, with and without the change, and was compared at global
+route:
+
+=====================  ==============  ==============
+figure                 core grid only  with the pair
+=====================  ==============  ==============
+global route overflow  0               0
+M5 use                 4.86 %          5.05 %
+setup (SS, flow)       +11.0 ps        +12.8 ps
+hold (FF, flow)        +7.9 ps         +5.8 ps
+=====================  ==============  ==============
+
+The two detailed routes then held 19.5 and 17.7 GB with 10 GB left at
+their first iteration, so the one without the change was stopped and the
+slice was finished with the pair. There is therefore no sign-off figure
+of the old grid at full load.
+
+Slice build
+-----------
+
+Stage times (s), with the other route beside it until 18:33 and the
+cluster's mutants and a CI trial beside it: floorplan 104, placement 224,
+tree 440, global route 393, detailed route 5,786, final 208. The router's
+violations after each iteration were 24,983, 3,654, 2,643, 55, 3, 3 and 0.
+
+The first sign-off of this slice failed slack on one endpoint::
+
+    FAIL  slack        34 of 36 items passed, 1213 s
+            fail hold/func/FF: -0.001392 ns (at least 0), seq_block to coef_q[94]$_DFFE_PP_/D; 1 of 14356 endpoints miss, by 0.001392 ns in all
+
+Every check before it had passed (size, structure, equiv, placement,
+crossings, grid, lvs, macros, bench 15 of 15, electrical, parasitics,
+corners, routing); the run was stopped there. The path is the input
+buffer of ``seq_block`` (BUFx2, SLVT) and two RVT gates. Commit 95f3059
+adds a stage between the route and the final stage,
+``flow/stages/hold_swap.tcl``, which gives one data cell of each failing
+path the next slower flavour where setup through it keeps 10 ps; a
+flavour swap changes no wire. It made one swap in 154 s::
+
+    kept: _120901_ BUFx2_ASAP7_75t_SL -> BUFx2_ASAP7_75t_L for coef_q[94]$_DFFE_PP_/D: hold -1.5 -> 2.1 ps, setup through it 495.0 -> 480.5 ps
+
+Final 203 s, views 111, 108 and about 110 s.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/mlse_slice.toml -j 4 --record`` on the slice with
+the hold swap (2,980 s, beside the cluster's floorplan, placement and tree
+and the slice's scan shift and power runs)::
+
+    PASS  slack        36 of 36 items passed, 1499 s
+    PASS  power        3 of 3 items passed, 1575 s
+    PASS  ir           2 of 2 items passed, 2024 s
+    PASS  gatesim      24 of 24 items passed, 2520 s
+    PASS  drc          3 of 3 items passed, 2849 s
+    PASS  mutants      2 of 2 items passed, 2980 s
+    SIGNOFF PASS mlse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power and IR are now taken over the window of 568.8 ns of steady traffic.
+The drop's worst points are no longer at the row ends beside the SRAM
+column: VDD 1.87 mV at a clock buffer at (9.9, 52.1 um), VSS 1.82 mV at
+(58.2, 56.2 um).
+
+=========================  ==================================  ==========================
+figure                     eighth pass (b50a075)               eleventh pass (95f3059)
+=========================  ==================================  ==========================
+setup (SS)                 +7.9 ps                             +9.6 ps
+hold (FF)                  +2.2 ps                             +1.9 ps
+port skew SS / TT / FF     53.9 ps at SS                       51.4 / 33.9 / 26.5 ps
+clock slew (TT)            20.4 ps                             20.5 ps
+power                      37.69 mW (whole run)                61.08 mW (full load)
+static drop VDD / VSS      0.217 / 0.302 % (whole run)         0.267 / 0.260 % (full load)
+cell area                  9,742.0 um2                         9,742.8 um2
+coverage lines / branches  99.5 / 97.1 %                       99.5 / 97.1 %
+mutants all / control      100 / 70 %                          100 / 70 %
+=========================  ==================================  ==========================
+
+Of the 61.08 mW, 24.42 mW is the SRAMs' (each at 3 mW, the specification's
+figure, plus what their Liberty gives) and 36.66 mW the cells'. ``--record``
+wrote the slice's rows of runs/signoff.csv.
+
+Own checks on this slice: ``make check-final-mlse_slice`` passes
+(utilization 53.2 %, every flop on a chain), ``make clock-tree-mlse_slice``
+passes (insertion 314.2 ps at SS with 47.7 ps spread, 183.2 ps at FF),
+``make scan-shift-mlse_slice`` passes (4 of 4 chains, 6,926 flops, 469 s).
+On the RTL of 2f657f9: ``make reset-x`` passes (1,257 control signals) and
+``make late-words`` passes.
+
+Not run on this pass: the cluster's sign-off and every check that needs
+the cluster's final databases (``make ir``, ``make flat-timing``,
+``make bist-final``, ``make handoff``, the cluster's scan shift), because
+the cluster was still being built when this record was written.
