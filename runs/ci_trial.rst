@@ -154,3 +154,6 @@ after 1,253 s. ``bist-result`` passed (144 trials, 0 errors), design,
 bench and coverage passed at both levels, mutants passed at both (slice
 378 s, cluster 1,248 s), the early runs and the floorplan and chain check
 passed.
+On a clean clone of 455ccb2 (the slice's hold stage and the eleventh
+pass's records and README) in the same way, at nice 19 beside the
+cluster's tree stage, it ended with exit status 0 after 1,262 s.

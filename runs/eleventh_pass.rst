@@ -105,6 +105,15 @@ Own checks on this slice: ``make check-final-mlse_slice`` passes
 (utilization 53.2 %, every flop on a chain), ``make clock-tree-mlse_slice``
 passes (insertion 314.2 ps at SS with 47.7 ps spread, 183.2 ps at FF),
 ``make scan-shift-mlse_slice`` passes (4 of 4 chains, 6,926 flops, 469 s).
+``make power-mlse_slice POWER_STAGE=6_final`` (the slice's netlist in
+``u_slice3``, the rest as RTL, typical corner) gives the slice's cells
+36.64 mW at full load, 54.3 % of that at half load and 0.7 % idle, with no
+SRAM access in the idle window::
+
+    mlse_slice (u_slice3)      full      21.52     14.94    0.178     36.64     6.98     43.62   100.0
+    mlse_slice (u_slice3)      half      11.85      7.88    0.185     19.91     4.37     24.28    54.3
+    mlse_slice (u_slice3)      idle       0.00      0.00    0.269      0.27     1.20      1.47     0.7
+
 On the RTL of 2f657f9: ``make reset-x`` passes (1,257 control signals) and
 ``make late-words`` passes.
 
