@@ -409,6 +409,15 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 0
      - 9,742.8
      - 76,004
+   * - eleventh_pass, cluster
+     - clock tree
+     - +1.9
+     - 0.0
+     - +3.5
+     -
+     -
+     - 6,000
+     - 36,130
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,

@@ -121,3 +121,22 @@ Not run on this pass: the cluster's sign-off and every check that needs
 the cluster's final databases (``make ir``, ``make flat-timing``,
 ``make bist-final``, ``make handoff``, the cluster's scan shift), because
 the cluster was still being built when this record was written.
+
+Cluster build
+-------------
+
+The cluster on the RTL of 2f657f9 was synthesized at the start (54 s; its
+early sign-off passes) and first placed on the slice's views from before
+the hold swap. That build was stopped in its tree stage when the swap
+changed the slice, and was started again at 20:47 on the final views:
+floorplan 583 s, placement 1,025 s and tree 3,922 s (beside the slice's
+sign-off, its power runs and a CI trial). At the tree stage, on placement
+estimates, setup is +1.9 ps (SS) and hold +3.5 ps (FF), with 36,130
+cells in 6,000 um2 (the eighth pass's cluster had 37,756 cells in 6,263
+um2 at its repaired global route).
+
+Global route, detailed route, the routed repair (``eco_prepare``,
+``eco``), the threshold-voltage stage, the final stage and the views
+follow; at the tenth pass they took about five hours. They were running or
+yet to run when this record was written, and the cluster's sign-off has
+not been run on this RTL.
