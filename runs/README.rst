@@ -418,6 +418,15 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      - 6,000
      - 36,130
+   * - eleventh_pass, cluster
+     - global route, repaired
+     - -283.8
+     - -729.7
+     - -58.2
+     - 0
+     -
+     - 6,259
+     - 37,722
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,

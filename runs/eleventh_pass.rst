@@ -135,8 +135,30 @@ estimates, setup is +1.9 ps (SS) and hold +3.5 ps (FF), with 36,130
 cells in 6,000 um2 (the eighth pass's cluster had 37,756 cells in 6,263
 um2 at its repaired global route).
 
-Global route, detailed route, the routed repair (``eco_prepare``,
-``eco``), the threshold-voltage stage, the final stage and the views
-follow; at the tenth pass they took about five hours. They were running or
-yet to run when this record was written, and the cluster's sign-off has
-not been run on this RTL.
+Global route took 2,532 s and left no overflow, but setup at the slow
+corner was -283.8 ps (TNS -729.7 ps) and hold -58.2 ps (TNS -4,937.4 ps)
+on its estimates, against -28.3 ps and -31.8 ps at the eighth pass's
+repaired global route. The worst path runs from the core reset
+synchronizer's second stage to the slice reset pipeline::
+
+    1546.3 ^ reset_scan_out$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_SL)
+    ...     20 repeaters (wire2463 to wire14221, BUFx6f to BUFx16f)
+    2817.8 v u_reset_control.slice_first_n$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -283.8   slack (VIOLATED)
+
+The synchronizer stands at the west pins (``reset_scan_out`` at x = 4.5
+um, ``u_core_sync.stage[0]`` at 2.7 um), and its loads at the centre
+(``control_rst_n`` at 834.9 um, ``centre_rst_n`` at 858.9 um,
+``slice_first_n`` at 943.0 um), so the wire takes 1,270 ps of the 1,111 ps
+cycle. The sixth pass had the same path at -55.4 ps at global route
+(runs/sixth_pass.rst). Why the buffered wire is now so much slower was
+not found in the session; the layer assignment and repeater spacing of
+this net against an earlier pass's are the first thing to compare, and
+a synchronizer placed nearer its loads (the pin's own path is bounded to
+one core cycle as well) is one remedy.
+
+Detailed routing started from this database by the make chain was
+stopped after a minute, since the flow routes only a database whose
+timing is nearly met; no ``5_route.odb`` was written. The routed repair,
+the threshold-voltage stage, the final stage, the views and the cluster's
+sign-off have not been run on this RTL.
