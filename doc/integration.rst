@@ -328,10 +328,13 @@ one per broadcast stage.
      - 4 ``clk_reg`` cycles with the clock running
      - ``reg_ack`` goes low and ``reg_req`` is ignored until 3 ``clk_reg``
        cycles after the release. ``bist_done`` and ``bist_fail`` are low
-       from the first ``clk_reg`` edge of the reset and stay low until a
-       BIST run requested after the reset, or running at it, ends. STATUS
-       keeps the earlier result. A ``bist_start`` edge during the reset, or
-       first sampled by one of the first three ``clk_reg`` edges after the
+       from the assertion of the reset until the second ``clk_reg`` edge
+       after the release. A result that ``bist_done`` shows when the reset
+       is asserted stays off the pins until a later run ends. A run that is
+       running at the reset, or ends during it, shows its result from that
+       edge or from its own end, whichever is later. STATUS keeps the
+       earlier result. A ``bist_start`` edge during the reset, or first
+       sampled by one of the first three ``clk_reg`` edges after the
        release, requests nothing, and a pin still high then needs a new
        edge. Traffic and the core registers are not affected.
 
@@ -479,11 +482,13 @@ write makes the request in its access cycle, and a ``bist_start`` edge in the
    cycle.
 #. BIST starts in the second cycle after the request or in the cycle in
    which the last accepted block has its last decision word on the pins,
-   whichever is later, and ends 408 core cycles after it starts.
-#. STATUS.bist_done rises one cycle after the end, and ``bist_done`` rises
-   at the second ``clk_reg`` edge after that, with ``bist_fail`` high if any
-   SRAM failed. Both stay until the next request or reset, and change
-   together at the pins.
+   whichever is later. The march ends 407 core cycles after BIST starts,
+   and the run ends two cycles later, 409 cycles after BIST starts.
+#. In the cycle in which the run ends, STATUS.bist_busy falls and
+   STATUS.bist_done rises, so STATUS shows a requested run as busy until it
+   shows it as done. ``bist_done`` rises at the second ``clk_reg`` edge
+   after the end, with ``bist_fail`` high if any SRAM failed. Both stay
+   until the next request or reset, and change together at the pins.
 #. Marker words on the pins are taken again from three cycles before the
    end, and traffic resumes at the first of them as a first block.
 

@@ -105,8 +105,10 @@ Cluster ports
      - 1
      - ``clk_reg``
      - High from the end of a BIST run until the next request or reset.
-       Low after either reset until a later run ends (specification,
-       Resets).
+       After ``rst_core_n`` it stays low until a later run ends. After
+       ``rst_reg_n`` it shows a run that was running at the reset or ended
+       during it, and keeps a result that was already there off the pin
+       until a later run ends (specification, Resets).
    * - ``bist_fail``
      - out
      - 1
@@ -205,8 +207,11 @@ and are acknowledged. Unlisted bits read as zero.
      - RO
      - 0
      - bit 0 traffic (from the marker that starts traffic until traffic
-       ends, and not cleared by a late marker), bit 1 bist_busy (requested
-       or running), bit 2 bist_done, bit 3 bist_fail.
+       ends, and not cleared by a late marker), bit 1 bist_busy (from the
+       request until the run ends), bit 2 bist_done (from the end of a run
+       until the next request or core reset), bit 3 bist_fail. bist_busy
+       falls in the core cycle in which bist_done rises, so no read between
+       a request and the end of its run returns both bits low.
    * - 0x00C
      - MARKER_ERRORS
      - RW

@@ -513,9 +513,13 @@ none.
      - 4 ``clk_reg`` cycles with the clock running
      - ``reg_ack`` goes low and the register port ignores ``reg_req`` until
        3 ``clk_reg`` cycles after the release. ``bist_done`` and
-       ``bist_fail`` are low from the first ``clk_reg`` edge of the reset
-       and stay low until a BIST run requested after the reset, or running
-       at it, ends. STATUS keeps the earlier result.
+       ``bist_fail`` are low from the assertion of the reset until the
+       second ``clk_reg`` edge after the release. A result that ``bist_done``
+       shows when the reset is asserted, or that an earlier port reset keeps
+       off the pins, stays off the pins until a later run ends. A run
+       that is running at the reset, or ends while it is asserted, shows its
+       result as usual, but not before the second ``clk_reg`` edge after the
+       release. STATUS keeps the earlier result.
        A ``bist_start`` edge during the reset, or first sampled by one of the
        first three ``clk_reg`` edges after the release, requests nothing, and
        a pin still high then needs a new edge. Traffic and the core
@@ -920,12 +924,17 @@ write's ``reg_ack`` rises.
 
 BIST starts in the second cycle after the request or in the cycle in which
 the last accepted block has its last decision word on the pins, whichever is
-later. It runs the march below on all 48 SRAMs at once and ends 408 core
-cycles after it starts, when STATUS.bist_busy falls. Marker words on the pins
-are taken again from three cycles before that end, and traffic resumes at
-the first of them as a first block. STATUS.bist_done rises one cycle after
-the end, and ``bist_done`` rises at the second ``clk_reg`` edge after that,
-with ``bist_fail`` high if any SRAM failed.
+later. It runs the march below on all 48 SRAMs at once. The march ends 407
+core cycles after BIST starts, and the fail level holds the result from that
+cycle on. The BIST control stays in its FINISH state for that cycle and the
+next, and the run ends in the cycle after them, 409 cycles after BIST
+starts. In that cycle STATUS.bist_busy falls and STATUS.bist_done rises, so a
+STATUS read between a request and the end of its run shows the run as busy
+or as done, never as neither. Markers are ignored until that cycle, which at
+the pins means that marker words are taken again from three cycles before
+the end, and traffic resumes at the first of them as a first block.
+``bist_done`` rises at the second ``clk_reg`` edge after the end, with
+``bist_fail`` high if any SRAM failed.
 
 The two result levels cross to ``clk_reg`` through separate synchronizer
 flops, and their maximum delay lets one arrive up to a core cycle after the

@@ -126,11 +126,16 @@ every run.
        traffic resumed after it, a request while blocks are in flight, and
        a request by pin and by register in the first cycle that the port
        takes it after ``rst_reg_n``, whose ``bist_done`` may rise only a
-       march after the request (R4, R13).
+       march after the request (R4, R13). Last, ``rst_reg_n`` is asserted
+       for 13 ``clk_reg`` cycles from 370 core cycles after a request, so
+       that the march ends inside it, and ``bist_done`` must be low at the
+       first ``clk_reg`` edge after the release and high at the second.
    * - ``bist_fault``
      - One SRAM with a stuck-at-1 cell (``+sram_fault``): the march fails
-       and flags exactly that SRAM, and ``rst_core_n`` alone then clears
-       the result. Once a run has failed, ``bist_done`` high with
+       and flags exactly that SRAM, a failing march that ends inside
+       ``rst_reg_n`` shows ``bist_done`` and ``bist_fail`` at the second
+       ``clk_reg`` edge after the release, and ``rst_core_n`` alone then
+       clears the result. Once a run has failed, ``bist_done`` high with
        ``bist_fail`` low fails the run.
 
 The SRAM model takes ``+sram_fault=PART,...`` and gives the instance whose
@@ -220,16 +225,53 @@ idle or half load exceeds the specification's limits, or when a dump, report
 or count is missing or does not span its window. Glitch power is left out,
 because the netlists are simulated without delays.
 
-``make bist-result`` simulates the BIST control and the register port
-alone in Icarus Verilog, with the done or the fail level held back by one
-core cycle on its way to the port, as far as the crossing's maximum delay
-allows. Over 16 phases of ``clk_reg`` it runs a core reset after a failing
-run, a new request after a failing run and a request just after a port
-reset, and fails when the pins show ``bist_done`` with a ``bist_fail``
-other than the run's, ``bist_fail`` without ``bist_done``, or
-``bist_done`` after a port reset before a new run has ended. A zero-delay
-run of the whole cluster cannot show the first of these. It is part of
-``make test``.
+``make bist-result`` simulates the BIST control, the register port and the
+register file alone in Icarus Verilog, with the done or the fail level held
+back by one core cycle on its way to the port, as far as the crossing's
+maximum delay allows. A model of the slices ends each march about 415 core
+cycles after its ``bist_start`` edge. Each scenario but the last is run
+with every choice of trailing level, and the last with none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scenario
+     - Trials
+   * - core reset after a failing run
+     - 16 phases of ``clk_reg``
+   * - request after a failing run
+     - 16 phases
+   * - request just after a port reset
+     - 16 phases, a request in the first cycle that the port takes one
+   * - march ending in a port reset
+     - ``rst_reg_n`` asserted for 12 to 15 ``clk_reg`` cycles from 340 to
+       400 core cycles after the request, 16 trials. The trial fails unless the
+       march ends while the reset is asserted, and ``bist_done`` must show
+       the run's result within four ``clk_reg`` cycles of the release.
+   * - port reset across the end of a run
+     - ``rst_reg_n`` for 4 ``clk_reg`` cycles, asserted in 56 steps of a
+       core cycle from 24 cycles before the slices finish. A result that
+       ``bist_done`` shows at the assertion must stay off the pins until a
+       later run ends, and any other must show after the release. The
+       sweep must reach both cases.
+   * - STATUS across the end of a run
+     - 90 runs at each ``clk_reg`` period from 8.0 to 8.8 ns in steps of
+       0.2 ns, requested by pin or by BIST_CONTROL, with STATUS read back
+       to back across the end. From run to run the first read waits whole
+       ``clk_reg`` cycles and one ``clk_reg`` phase stretched by 0 to 8 core
+       cycles, so that reads are taken in every cycle around the end. Each
+       period must give at least one read taken in the last cycle before
+       STATUS.bist_done rises.
+
+Throughout, the pins must never show ``bist_done`` with a ``bist_fail``
+other than the run's, ``bist_fail`` without ``bist_done``, either of them
+high while ``rst_reg_n`` is asserted, or ``bist_done`` after a port reset
+before a new run has ended. A STATUS read must never return bist_busy and
+bist_done both low between a request and the end of its run, nor both high,
+and in every core cycle the same holds for the levels that STATUS reads. A
+zero-delay run of the whole cluster cannot show a level that trails the
+other. The check is part of ``make test``.
 
 ``make reset-x`` simulates the cluster's RTL in Icarus Verilog from an
 all-unknown state, releases both resets after their minimum lengths and checks

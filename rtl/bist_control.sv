@@ -98,7 +98,8 @@ module bist_control (
             state <= FINISH;
         end
         default: begin
-          state <= IDLE;
+          if (finish_q)
+            state <= IDLE;
         end
       endcase
     end

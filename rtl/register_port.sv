@@ -25,6 +25,7 @@ module register_port (
   logic bist_done_sync;
   logic bist_fail_sync;
   logic result_hidden;
+  logic port_reset_q;
   logic issue;
   logic bist_start_q;
 
@@ -96,15 +97,20 @@ module register_port (
     .q     ({bist_fail_sync, bist_done_sync})
   );
 
-  // after a port reset the pins wait for the next run's result
+  // Only a result already there at the first edge of a port reset is
+  // hidden, so a run that ends during the reset shows after the release.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      result_hidden <= 1'b1;
-    else if (!bist_done_sync)
-      result_hidden <= 1'b0;
+    port_reset_q <= ~rst_n;
   end
 
-  assign bist_done = bist_done_sync & ~result_hidden;
-  assign bist_fail = bist_done_sync & bist_fail_sync & ~result_hidden;
+  always_ff @(posedge clk) begin
+    if (!bist_done_sync)
+      result_hidden <= 1'b0;
+    else if (!rst_n & !port_reset_q)
+      result_hidden <= 1'b1;
+  end
+
+  assign bist_done = rst_n & bist_done_sync & ~result_hidden;
+  assign bist_fail = rst_n & bist_done_sync & bist_fail_sync & ~result_hidden;
 
 endmodule

@@ -22,14 +22,17 @@ reset-x:
 	  grep -E '^(reset-x|  )' $(RESET_X_DIR)/reset_x.log; \
 	  test $$status -eq 0 && grep -q '^reset-x: PASS' $(RESET_X_DIR)/reset_x.log
 
-# bist control and register port alone, with one result level trailing the
-# other by a core cycle, as the crossing's maximum delay allows
+# bist control, register port and register file alone, with one result
+# level trailing the other by a core cycle, as the crossing's maximum delay
+# allows
 BIST_RESULT_DIR ?= $(CHECKS_DIR)/bist_result
-BIST_RESULT_RTL := rtl/bist_control.sv rtl/register_port.sv rtl/synchronizer.sv
+BIST_RESULT_RTL := rtl/bist_control.sv rtl/register_port.sv rtl/register_file.sv rtl/synchronizer.sv
 
 bist-result:
 	@rm -rf $(BIST_RESULT_DIR) && mkdir -p $(BIST_RESULT_DIR)
-	$(IVERILOG) -g2012 -s bist_result_tb -o $(BIST_RESULT_DIR)/bist_result.vvp $(BIST_RESULT_RTL) tb/bist_result_tb.sv
+	$(IVERILOG) -g2012 -s bist_result_tb -o $(BIST_RESULT_DIR)/bist_result.vvp $(BIST_RESULT_RTL) tb/bist_result_tb.sv \
+	  > $(BIST_RESULT_DIR)/compile.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(BIST_RESULT_DIR)/compile.log | tail -20; echo "bist-result: FAIL (compile)"; exit 1; }
 	$(VVP) -n $(BIST_RESULT_DIR)/bist_result.vvp > $(BIST_RESULT_DIR)/bist_result.log 2>&1; status=$$?; \
 	  grep '^bist-result' $(BIST_RESULT_DIR)/bist_result.log; \
 	  test $$status -eq 0 && grep -q '^bist-result: PASS' $(BIST_RESULT_DIR)/bist_result.log

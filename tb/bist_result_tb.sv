@@ -1,17 +1,22 @@
 `timescale 1ns/1ps
 
-// BIST control and register port alone, with one of the two result levels
-// held back by a core cycle on its way to the port. That is as far as the
-// crossing's maximum delay lets one level trail the other, which a
+// BIST control, register port and register file alone, with one of the two
+// result levels held back by a core cycle on its way to the port. That is as
+// far as the crossing's maximum delay lets one level trail the other, which a
 // zero-delay run of the whole cluster never shows.
 module bist_result_tb;
 
   localparam real CORE_PERIOD_NS = 1.111;
-  localparam real REG_PERIOD_NS = 8.0;
-  localparam int MARCH_CYCLES = 380;
   localparam int TRIALS = 16;
   localparam real TRIAL_STEP_NS = 0.5;
   localparam logic [47:0] FAIL_PATTERN = 48'h0000_0400_0000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_BIST_CONTROL = 12'h010;
+  localparam int SCENARIOS = 7;
+
+  // long enough that a run ends about 415 core cycles after its bist_start
+  // edge, as in the cluster
+  localparam int MARCH_CYCLES = 396;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -19,15 +24,30 @@ module bist_result_tb;
   logic reg_rst_n = 1'b0;
   logic bist_start = 1'b0;
   logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
 
   // which level trails: 0 none, 1 done, 2 fail
   int lag = 0;
 
   always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
 
+  // a pause stretches one phase of clk_reg, which moves the port against
+  // the core clock by less than a clk_reg cycle
+  real reg_period_ns = 8.0;
+  real reg_pause_ns = 0.0;
+
   initial begin
     #0.37;
-    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #(reg_period_ns / 2.0);
+      clk_reg = ~clk_reg;
+      if (reg_pause_ns > 0.0) begin
+        #(reg_pause_ns);
+        reg_pause_ns = 0.0;
+      end
+    end
   end
 
   // slices: done falls soon after the start pulse and rises with the flags
@@ -54,6 +74,7 @@ module bist_result_tb;
   end
 
   logic bist_pulse;
+  logic bist_write_request;
   logic busy;
   logic active;
   logic done_level;
@@ -65,7 +86,7 @@ module bist_result_tb;
     .rst_n         (core_rst_n),
     .ready         (1'b1),
     .start_pulse   (bist_pulse),
-    .write_request (1'b0),
+    .write_request (bist_write_request),
     .traffic       (1'b0),
     .in_flight     (1'b0),
     .west_done     (slices_done),
@@ -99,14 +120,16 @@ module bist_result_tb;
   logic request_write;
   logic [11:0] request_address;
   logic [15:0] request_wdata;
+  logic served;
+  logic [31:0] served_rdata;
 
   register_port u_register_port (
     .clk             (clk_reg),
     .rst_n           (reg_rst_n),
     .reg_req         (reg_req),
-    .reg_write       (1'b0),
-    .reg_addr        (12'd0),
-    .reg_wdata       (32'd0),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .bist_start      (bist_start),
@@ -116,11 +139,39 @@ module bist_result_tb;
     .request_write   (request_write),
     .request_address (request_address),
     .request_wdata   (request_wdata),
-    .served          (1'b0),
-    .served_rdata    (32'd0),
+    .served          (served),
+    .served_rdata    (served_rdata),
     .bist_pulse      (bist_pulse),
     .core_bist_done  (port_done_in),
     .core_bist_fail  (port_fail_in)
+  );
+
+  register_file u_register_file (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .ready            (1'b1),
+    .request          (request),
+    .request_write    (request_write),
+    .request_address  (request_address),
+    .request_wdata    (request_wdata),
+    .served           (served),
+    .served_rdata     (served_rdata),
+    .traffic          (1'b0),
+    .early_marker     (1'b0),
+    .late_marker      (1'b0),
+    .block_delivered  (1'b0),
+    .bist_busy        (busy),
+    .bist_done        (done_level),
+    .bist_fail        (fail_level & done_level),
+    .bist_fail_flags  (fail_flags),
+    .taps             (96'd0),
+    .lms_enable       (),
+    .gain             (),
+    .bist_request     (bist_write_request),
+    .tap_write        (),
+    .tap_polarization (),
+    .tap_number       (),
+    .tap_value        ()
   );
 
   // what the pins may show: the fail of the run that ended last, and
@@ -132,9 +183,11 @@ module bist_result_tb;
   string scenario = "start";
 
   int scenario_index = 0;
-  int errors_by_case [4][3];
-  string scenario_names [4] = '{"start", "core reset after a failing run", "request after a failing run",
-                                "request just after a port reset"};
+  int errors_by_case [SCENARIOS][3];
+  int trials_by_case [SCENARIOS];
+  string scenario_names [SCENARIOS] = '{"start", "core reset after a failing run", "request after a failing run",
+                                        "request just after a port reset", "march ending in a port reset",
+                                        "port reset across the end of a run", "STATUS across the end of a run"};
 
   task automatic error(string text);
     errors++;
@@ -144,9 +197,19 @@ module bist_result_tb;
     errors_by_case[scenario_index][lag]++;
   endtask
 
+  task automatic begin_trial(int index);
+    scenario_index = index;
+    scenario = scenario_names[index];
+    trials_by_case[index]++;
+  endtask
+
   always @(negedge clk_reg) begin
     checked_edges++;
-    if ((^{bist_done, bist_fail} === 1'bx) && reg_rst_n) begin
+    if (!reg_rst_n) begin
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+        error($sformatf("bist_done or bist_fail not low during rst_reg_n (%b %b)", bist_done, bist_fail));
+      end
+    end else if (^{bist_done, bist_fail} === 1'bx) begin
       error($sformatf("unknown on bist_done or bist_fail (%b %b)", bist_done, bist_fail));
     end else if (bist_done && hidden) begin
       error("bist_done high after a port reset, before a new run has ended");
@@ -157,16 +220,92 @@ module bist_result_tb;
     end
   end
 
-  // one run, started by a bist_start edge in the given clk_reg cycle
+  // the levels that STATUS reads: bist_busy must fall in the core cycle in
+  // which bist_done rises, and never be high with it
+  bit busy_before = 1'b0;
+  bit core_reset_before = 1'b1;
+  int level_errors = 0;
+
+  task automatic level_error(string text);
+    errors++;
+    if (level_errors == 0) begin
+      $display("bist-result: STATUS levels, %s: %s at %0.3f ns", scenario, text, $realtime);
+    end
+    level_errors++;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (core_rst_n === 1'b1 && !core_reset_before) begin
+      if (busy && done_level) begin
+        level_error("bist_busy and bist_done both high");
+      end else if (busy_before && !busy && !done_level) begin
+        level_error("bist_busy fell before bist_done rose, so STATUS reads neither");
+      end
+    end
+    busy_before = busy;
+    core_reset_before = !core_rst_n;
+  end
+
+  // STATUS reads whose value is taken in the last core cycle before
+  // bist_done rises
+  int late_reads = 0;
+  int neither_reads = 0;
+  bit status_taken = 1'b0;
+  bit done_at_take = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (status_taken && !done_at_take && done_level) begin
+      late_reads++;
+    end
+    status_taken = u_register_file.access_read && !u_register_file.access_write && u_register_file.read_select[2];
+    done_at_take = done_level;
+  end
+
+  // register host
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    int count;
+    @(negedge clk_reg);
+    reg_addr = address;
+    reg_write = write;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    count = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge clk_reg);
+      count++;
+      if (count > 16) begin
+        error($sformatf("no reg_ack for address %03h", address));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    count = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_reg);
+      count++;
+      if (count > 16) begin
+        error($sformatf("reg_ack stuck high for address %03h", address));
+        break;
+      end
+    end
+  endtask
+
+  // one run, started by a bist_start edge; sampled_at is the clk_reg edge
+  // that takes it
+  realtime sampled_at;
+
   task automatic start_run(bit failing);
     next_fail = failing ? FAIL_PATTERN : '0;
     @(negedge clk_reg);
     bist_start = 1'b1;
+    @(posedge clk_reg);
+    sampled_at = $realtime;
     repeat (3) @(negedge clk_reg);
     bist_start = 1'b0;
   endtask
 
-  task automatic finish_run(bit failing, string what);
+  task automatic wait_core_done(string what);
     int count;
     count = 0;
     while (!(u_bist_control.done === 1'b1)) begin
@@ -177,7 +316,10 @@ module bist_result_tb;
         return;
       end
     end
-    result_fail = failing;
+  endtask
+
+  task automatic wait_pin_done(string what);
+    int count;
     count = 0;
     while (bist_done !== 1'b1) begin
       @(negedge clk_reg);
@@ -189,8 +331,21 @@ module bist_result_tb;
     end
   endtask
 
+  task automatic finish_run(bit failing, string what);
+    wait_core_done(what);
+    result_fail = failing;
+    wait_pin_done(what);
+  endtask
+
   task automatic settle();
     repeat (6) @(negedge clk_reg);
+  endtask
+
+  task automatic port_reset(int cycles);
+    reg_rst_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #0.2;
+    reg_rst_n = 1'b1;
   endtask
 
   task automatic core_reset(real offset_ns);
@@ -204,8 +359,7 @@ module bist_result_tb;
   // core reset: the port must never show a failed run as a pass while the
   // two levels fall
   task automatic trial_core_reset(real offset_ns);
-    scenario_index = 1;
-    scenario = scenario_names[1];
+    begin_trial(1);
     start_run(1'b1);
     finish_run(1'b1, scenario);
     settle();
@@ -224,8 +378,7 @@ module bist_result_tb;
 
   // a new request: the levels fall as the next run starts
   task automatic trial_request(real offset_ns);
-    scenario_index = 2;
-    scenario = scenario_names[2];
+    begin_trial(2);
     start_run(1'b1);
     finish_run(1'b1, scenario);
     settle();
@@ -239,8 +392,7 @@ module bist_result_tb;
   // the first cycle that takes one sees bist_done rise only at its own end
   task automatic trial_port_reset(real offset_ns);
     realtime requested;
-    scenario_index = 3;
-    scenario = scenario_names[3];
+    begin_trial(3);
     start_run(1'b0);
     finish_run(1'b0, scenario);
     settle();
@@ -275,10 +427,165 @@ module bist_result_tb;
     settle();
   endtask
 
+  // rst_reg_n asserted 340 to 400 core cycles after the bist_start edge for
+  // 12 to 15 clk_reg cycles, so that the march ends inside it: the result
+  // must reach the pins once the reset is released
+  task automatic trial_reset_at_end(int trial);
+    bit failing;
+    int delay_cycles;
+    int reset_cycles;
+    realtime asserted;
+    realtime released;
+    realtime ended;
+    int count;
+    begin_trial(4);
+    failing = trial[0];
+    delay_cycles = 340 + 4 * trial;
+    reset_cycles = 12 + trial % 4;
+    start_run(!failing);
+    finish_run(!failing, scenario);
+    settle();
+
+    start_run(failing);
+    #(sampled_at + delay_cycles * CORE_PERIOD_NS + trial * 0.37 - $realtime);
+    asserted = $realtime;
+    ended = -1.0;
+    fork
+      port_reset(reset_cycles);
+      begin
+        wait_core_done(scenario);
+        ended = $realtime;
+        result_fail = failing;
+      end
+    join
+    released = $realtime;
+    if (ended < asserted || ended > released) begin
+      error($sformatf("bench: the march ended %0.1f ns after the bist_start edge, outside the port reset (%0.1f to %0.1f ns)",
+                      ended - sampled_at, asserted - sampled_at, released - sampled_at));
+    end
+
+    count = 0;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk_reg);
+      count++;
+      if (count > 4) begin
+        error("bist_done still low four clk_reg cycles after rst_reg_n, with the run ended during the reset");
+        break;
+      end
+    end
+    if (bist_done === 1'b1 && bist_fail !== failing) begin
+      error($sformatf("bist_fail %b after the port reset, the run's result is %b", bist_fail, failing));
+    end
+    settle();
+  endtask
+
+  // rst_reg_n for its minimum length, asserted at steps of one core cycle
+  // across the end of a run. A result that bist_done shows when the reset
+  // begins stays off the pins until a new run has ended, and any other
+  // shows once the reset is released.
+  int shown_before_reset [3];
+  int ended_in_reset [3];
+
+  task automatic trial_reset_across_end(int trial);
+    bit failing;
+    bit shown;
+    int count;
+    begin_trial(5);
+    failing = trial[0];
+    start_run(!failing);
+    finish_run(!failing, scenario);
+    settle();
+
+    start_run(failing);
+    fork
+      begin
+        wait_core_done(scenario);
+        result_fail = failing;
+      end
+      begin
+        wait (march_count == MARCH_CYCLES - 24);
+        repeat (trial) @(posedge clk_core);
+        #(0.3 + 0.13 * (trial % 8));
+        shown = bist_done;
+        if (shown) begin
+          hidden = 1'b1;
+          shown_before_reset[lag]++;
+        end
+        port_reset(4);
+      end
+    join
+    if (!shown && u_register_port.bist_done_sync === 1'b1) begin
+      ended_in_reset[lag]++;
+    end
+
+    if (shown) begin
+      repeat (12) @(negedge clk_reg);
+      start_run(!failing);
+      wait_core_done(scenario);
+      hidden = 1'b0;
+      result_fail = !failing;
+      wait_pin_done(scenario);
+    end else begin
+      wait_core_done(scenario);
+      count = 0;
+      while (bist_done !== 1'b1) begin
+        @(negedge clk_reg);
+        count++;
+        if (count > 6) begin
+          error("bist_done did not rise after rst_reg_n, though it was low when the reset began");
+          break;
+        end
+      end
+    end
+    settle();
+  endtask
+
+  // STATUS read back to back across the end of a run, requested by pin or
+  // by register. The first read waits whole clk_reg cycles and one phase
+  // stretched by 0 to 8 core cycles, so that over the trials reads are
+  // taken in every core cycle around the end.
+  task automatic trial_status(int trial);
+    bit failing;
+    bit by_register;
+    logic [31:0] status;
+    int reads;
+    begin_trial(6);
+    failing = trial[0];
+    by_register = trial[1];
+    if (by_register) begin
+      next_fail = failing ? FAIL_PATTERN : '0;
+      register_access(1'b1, ADDRESS_BIST_CONTROL, 32'h1, status);
+    end else begin
+      start_run(failing);
+    end
+
+    fork
+      finish_run(failing, scenario);
+      begin
+        repeat (30 + trial / 9) @(negedge clk_reg);
+        reg_pause_ns = (trial % 9) * CORE_PERIOD_NS;
+        reads = 0;
+        do begin
+          register_access(1'b0, ADDRESS_STATUS, 32'h0, status);
+          reads++;
+          if (status[2:1] == 2'b00) begin
+            neither_reads++;
+            error($sformatf("STATUS read %08h, neither busy nor done", status));
+          end else if (status[2:1] == 2'b11) begin
+            error($sformatf("STATUS read %08h, busy and done", status));
+          end else if (status[3] !== (status[2] & failing) || status[0] !== 1'b0 || status[31:4] !== '0) begin
+            error($sformatf("STATUS read %08h, the run's result is %b", status, failing));
+          end
+        end while (status[2] !== 1'b1 && reads < 40);
+      end
+    join
+    settle();
+  endtask
+
   initial begin
     #(40 * CORE_PERIOD_NS);
     core_rst_n = 1'b1;
-    #(3 * REG_PERIOD_NS);
+    #(3 * reg_period_ns);
     reg_rst_n = 1'b1;
     settle();
     for (int which = 0; which < 3; which++) begin
@@ -287,16 +594,53 @@ module bist_result_tb;
         trial_core_reset(trial * TRIAL_STEP_NS);
         trial_request(trial * TRIAL_STEP_NS);
         trial_port_reset(trial * TRIAL_STEP_NS);
+        trial_reset_at_end(trial);
+      end
+      for (int trial = 0; trial < 56; trial++) begin
+        trial_reset_across_end(trial);
+      end
+      $display("bist-result: lag %0d, %0d port resets begun after bist_done rose, %0d with the result arriving inside the reset",
+               which, shown_before_reset[which], ended_in_reset[which]);
+      if (shown_before_reset[which] == 0 || ended_in_reset[which] == 0) begin
+        scenario_index = 5;
+        scenario = scenario_names[5];
+        error($sformatf("bench: the sweep gave %0d resets after bist_done rose and %0d ends inside a reset",
+                        shown_before_reset[which], ended_in_reset[which]));
       end
     end
-    for (int index = 0; index < 4; index++) begin
+
+    lag = 0;
+    for (int index = 0; index < 5; index++) begin
+      int reads_before;
+      int neither_before;
+      reg_period_ns = 8.0 + 0.2 * index;
+      reads_before = late_reads;
+      neither_before = neither_reads;
+      settle();
+      for (int trial = 0; trial < 90; trial++) begin
+        trial_status(trial);
+      end
+      $display("bist-result: clk_reg at %0.1f ns, %0d STATUS reads taken in the last core cycle before bist_done rose, %0d read neither busy nor done",
+               reg_period_ns, late_reads - reads_before, neither_reads - neither_before);
+      if (late_reads == reads_before) begin
+        error($sformatf("bench: no STATUS read at clk_reg %0.1f ns was taken in the last core cycle before bist_done rose",
+                        reg_period_ns));
+      end
+    end
+
+    for (int index = 0; index < SCENARIOS; index++) begin
       for (int which = 0; which < 3; which++) begin
         if (errors_by_case[index][which] != 0) begin
           $display("bist-result: %s, lag %0d: %0d errors", scenario_names[index], which, errors_by_case[index][which]);
         end
       end
     end
-    $display("bist-result: %0d trials, %0d clk_reg edges checked, %0d errors", 3 * 3 * TRIALS, checked_edges, errors);
+    for (int index = 1; index < SCENARIOS; index++) begin
+      $display("bist-result: %s: %0d trials, %0d errors", scenario_names[index], trials_by_case[index],
+               errors_by_case[index][0] + errors_by_case[index][1] + errors_by_case[index][2]);
+    end
+    $display("bist-result: STATUS levels in every core cycle: %0d errors", level_errors);
+    $display("bist-result: %0d clk_reg edges checked, %0d errors", checked_edges, errors);
     if (errors == 0) begin
       $display("bist-result: PASS");
     end else begin
@@ -306,7 +650,7 @@ module bist_result_tb;
   end
 
   initial begin
-    #2_000_000;
+    #5_000_000;
     $display("bist-result: FAIL (watchdog)");
     $finish;
   end

@@ -390,10 +390,11 @@ module mlse_cluster_tb;
       return;
     end
     in_reg_reset = !rst_reg_n;
-    if (in_reg_reset && edge_time > reg_assert_time + 2.0 * REG_PERIOD_NS) begin
-      if (reg_ack || bist_done || bist_fail) begin
-        fail("reg_ack, bist_done or bist_fail high during rst_reg_n");
-      end
+    if (in_reg_reset && (bist_done || bist_fail)) begin
+      fail("bist_done or bist_fail high during rst_reg_n");
+    end
+    if (in_reg_reset && edge_time > reg_assert_time + 2.0 * REG_PERIOD_NS && reg_ack) begin
+      fail("reg_ack high during rst_reg_n");
     end
     if (!reg_ack && reg_rdata != '0) begin
       fail($sformatf("reg_rdata %08h while reg_ack low", reg_rdata));
@@ -1419,6 +1420,34 @@ module mlse_cluster_tb;
     end
   endtask
 
+  // a march that ends while rst_reg_n is asserted shows its result from the
+  // second clk_reg edge after the release
+  task automatic bist_through_reg_reset(bit failing, string what);
+    realtime requested;
+    @(negedge clk_reg);
+    bist_start = 1'b1;
+    requested = $realtime;
+    wait_bist_done_low(requested, what);
+    repeat (2) @(negedge clk_reg);
+    bist_start = 1'b0;
+    wait_until(requested + 370 * period_ns);
+    if (bist_done !== 1'b0) begin
+      fail($sformatf("%s: bist_done high 370 core cycles after the request", what));
+    end
+    reg_reset_pulse(13);
+    @(posedge clk_reg);
+    #1.0;
+    if (bist_done !== 1'b0) begin
+      fail($sformatf("%s: bist_done high at the first clk_reg edge after rst_reg_n", what));
+    end
+    @(posedge clk_reg);
+    #1.0;
+    if (bist_done !== 1'b1 || bist_fail !== failing) begin
+      fail($sformatf("%s: bist_done %b and bist_fail %b at the second clk_reg edge after rst_reg_n, expected 1 and %b",
+                     what, bist_done, bist_fail, failing));
+    end
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     realtime requested;
@@ -1571,6 +1600,10 @@ module mlse_cluster_tb;
       wait_bist_done_fresh(requested, "BIST_CONTROL just after rst_reg_n");
     join
     reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after the write that followed rst_reg_n");
+
+    $display("bist: rst_reg_n while the march ends");
+    bist_through_reg_reset(1'b0, "run that ended in rst_reg_n");
+    reg_expect(ADDR_STATUS, 32'h0000_0004, "STATUS after the run that ended in rst_reg_n");
   endtask
 
   // One SRAM carries a stuck-at-1 cell (+sram_fault names it). The march must
@@ -1625,6 +1658,11 @@ module mlse_cluster_tb;
       fail("second faulty run: bist_fail low");
     end
     reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after the second run");
+
+    $display("bist_fault: rst_reg_n while a failing march ends");
+    bist_through_reg_reset(1'b1, "faulty run that ended in rst_reg_n");
+    reg_expect(ADDR_STATUS, 32'h0000_000c, "STATUS after the faulty run that ended in rst_reg_n");
+    reg_expect(ADDR_BIST_FAIL_HI, fail_high, "BIST_FAIL_HI after the faulty run that ended in rst_reg_n");
 
     // rst_core_n alone clears the result, and the pins never show it as a pass
     $display("bist_fault: rst_core_n after a failing run");
