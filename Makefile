@@ -36,8 +36,8 @@ ci-flow: ci-place early-mlse_slice early-mlse_cluster ci-check-floorplan
 early-mlse_slice: ci-place
 	$(SIGNOFF) run signoff/mlse_slice.toml --early $(BUILD_ROOT)/mlse_slice/3_1_global.odb --out build/signoff/mlse_slice.early
 
-early-mlse_cluster: $(BUILD_ROOT)/mlse_cluster/synth.v
-	$(SIGNOFF) run signoff/mlse_cluster.toml --early $(BUILD_ROOT)/mlse_cluster/synth.v --out build/signoff/mlse_cluster.early
+early-mlse_cluster: $(BUILD_ROOT)/mlse_cluster/eco_synth/synth.v
+	$(SIGNOFF) run signoff/mlse_cluster.toml --early $(BUILD_ROOT)/mlse_cluster/eco_synth/synth.v --out build/signoff/mlse_cluster.early
 
 ci-check-floorplan: ci-place
 	LEVEL=mlse_slice OUT_DIR=$(BUILD_ROOT)/mlse_slice ODB=$(BUILD_ROOT)/mlse_slice/3_1_global.odb \

@@ -56,7 +56,8 @@ flow-force:
   $(BUILD_ROOT)/%/4_cts.odb $(BUILD_ROOT)/%/groute.sum $(BUILD_ROOT)/%/route.sum $(BUILD_ROOT)/%/final.sum \
   $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb\
   $(BUILD_ROOT)/%/eco_shift.sum $(BUILD_ROOT)/%/5_2_eco_shift.odb $(BUILD_ROOT)/%/eco.sum $(BUILD_ROOT)/%/5_3_eco.odb \
-  $(CLUSTER)/vt.sum $(CLUSTER)/5_4_vt.odb $(SLICE)/hold.sum $(SLICE)/5_4_hold.odb
+  $(CLUSTER)/vt.sum $(CLUSTER)/5_4_vt.odb $(SLICE)/hold.sum $(SLICE)/5_4_hold.odb \
+  $(CLUSTER)/eco_synth/synth.sum $(CLUSTER)/eco_synth/synth.v $(CLUSTER)/functional_eco.sum $(CLUSTER)/5_route_functional.odb
 
 # The checksum covers the inputs' contents alone, not their paths, so that
 # a level built in another folder can be moved here. The stamp lines run
@@ -92,6 +93,36 @@ $(BUILD_ROOT)/%/synth.sum: flow-force
 
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sum
 	$(call flow_run,$*,synth,,$(call yosys_stage,synth))
+
+# The cluster is laid out from its RTL without eco/mlse_cluster.rtl.patch,
+# which a functional ECO on the routed database then brings in. Its layout
+# netlist is synthesized from a copy of rtl/ with the patch taken back out,
+# and sign-off compares the final netlist with eco_synth/synth.v, the
+# synthesis of rtl/ itself.
+CLUSTER_BASE_RTL := $(CLUSTER)/base_rtl
+CLUSTER_ECO_PATCH := eco/mlse_cluster.rtl.patch
+
+$(CLUSTER_BASE_RTL)/.patched: flow-force
+	+@rm -rf $(CLUSTER_BASE_RTL) && mkdir -p $(CLUSTER_BASE_RTL) && cp rtl/*.sv $(CLUSTER_BASE_RTL)/
+	+@patch -s -R -p2 -d $(CLUSTER_BASE_RTL) < $(CLUSTER_ECO_PATCH)
+	+@touch $@
+
+$(CLUSTER)/synth.sum: $(CLUSTER_BASE_RTL)/.patched flow-force
+	$(call flow_stamp,$(patsubst rtl/%,$(CLUSTER_BASE_RTL)/%,$(call level_rtl,mlse_cluster)) $(FLOW_COMMON) \
+	  flow/stages/synth.tcl flow/lib/clock_gate_icg.v flow/mlse_cluster/setup.tcl)
+
+$(CLUSTER)/synth.v: $(CLUSTER)/synth.sum
+	$(call flow_run,mlse_cluster,synth,RTL_DIR=$(CLUSTER_BASE_RTL),$(call yosys_stage,synth))
+
+$(CLUSTER)/eco_synth/synth.sum: flow-force
+	$(call flow_stamp,$(call level_rtl,mlse_cluster) $(FLOW_COMMON) flow/stages/synth.tcl flow/lib/clock_gate_icg.v \
+	  flow/mlse_cluster/setup.tcl)
+
+$(CLUSTER)/eco_synth/synth.v: $(CLUSTER)/eco_synth/synth.sum
+	@mkdir -p $(CLUSTER)/eco_synth/logs
+	@echo "flow: mlse_cluster eco_synth"
+	@LEVEL=mlse_cluster OUT_DIR=$(CLUSTER)/eco_synth $(NICE) $(call yosys_stage,synth) > $(CLUSTER)/eco_synth/logs/synth.log 2>&1 || \
+	  { tail -30 $(CLUSTER)/eco_synth/logs/synth.log; echo "flow: mlse_cluster eco_synth failed"; exit 1; }
 
 # slice with one engine, for the record only
 synth-mlse_slice-engines1:
@@ -189,6 +220,16 @@ $(BUILD_ROOT)/%/route.sum: $(BUILD_ROOT)/%/5_1_grt.odb flow-force
 $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 	$(call flow_run,$*,route,ROUTE_THREADS=$(ROUTE_THREADS_$*),$(OPENROAD) -exit -no_init flow/stages/route.tcl)
 
+# the functional ECO on the routed cluster
+$(CLUSTER)/functional_eco.sum: $(CLUSTER)/5_route.odb $(CLUSTER)/eco_synth/synth.v flow-force
+	$(call flow_stamp,$(CLUSTER)/route.sum $(CLUSTER)/eco_synth/synth.sum $(CLUSTER_ECO_PATCH) $(FLOW_OPENROAD) \
+	  flow/stages/eco_sites.tcl eco/mlse_cluster.functional.tcl)
+
+$(CLUSTER)/5_route_functional.odb: $(CLUSTER)/functional_eco.sum
+	$(call flow_run,mlse_cluster,functional_eco,,$(OPENROAD) -exit -no_init eco/mlse_cluster.functional.tcl)
+
+functional-eco-mlse_cluster: $(CLUSTER)/5_route_functional.odb
+
 # repair on the routed database against extracted wires, in two stages:
 # the first extracts the routed level, measures its taps and the budgets'
 # reference registers and repairs shift mode; the second repairs the
@@ -201,6 +242,15 @@ $(BUILD_ROOT)/%/eco_shift.sum: $(BUILD_ROOT)/%/5_route.odb flow-force
 
 $(BUILD_ROOT)/%/5_2_eco_shift.odb: $(BUILD_ROOT)/%/eco_shift.sum
 	$(call flow_run,$*,eco_prepare,ROUTE_THREADS=$(ROUTE_THREADS_$*),$(OPENROAD) -exit -no_init flow/stages/eco_prepare.tcl)
+
+# the cluster's repair starts from its functional ECO
+$(CLUSTER)/eco_shift.sum: $(CLUSTER)/5_route_functional.odb flow-force
+	$(call flow_stamp,$(CLUSTER)/functional_eco.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco_prepare.tcl \
+	  flow/stages/extract.tcl flow/stages/tap_arrivals.tcl flow/stages/reference.tcl flow/stages/eco_sites.tcl flow/stages/eco_shift.tcl \
+	  flow/mlse_cluster/clock.tcl flow/mlse_cluster/routed_eco.tcl constraints/mlse_cluster.func.sdc constraints/mlse_cluster.shift.sdc)
+
+$(CLUSTER)/5_2_eco_shift.odb: $(CLUSTER)/eco_shift.sum
+	$(call flow_run,mlse_cluster,eco_prepare,ROUTE_THREADS=$(ROUTE_THREADS_mlse_cluster) ROUTE_DB=$(CLUSTER)/5_route_functional.odb,$(OPENROAD) -exit -no_init flow/stages/eco_prepare.tcl)
 
 $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_2_eco_shift.odb flow-force
 	$(call flow_stamp,$(BUILD_ROOT)/$*/eco_shift.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
@@ -262,7 +312,7 @@ $(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.odb
 # the cluster's stream takes the routed slice
 $(CLUSTER)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/views/mlse_slice.lef
 
-.PHONY: eco-mlse_slice eco-mlse_cluster eco-shift-mlse_cluster vt-eco-mlse_cluster
+.PHONY: eco-mlse_slice eco-mlse_cluster eco-shift-mlse_cluster vt-eco-mlse_cluster functional-eco-mlse_cluster
 eco-shift-mlse_cluster: $(CLUSTER)/5_2_eco_shift.odb
 vt-eco-mlse_cluster: $(CLUSTER)/5_4_vt.odb
 eco-mlse_slice: $(SLICE)/5_3_eco.odb

@@ -17,7 +17,8 @@ if {[file exists flow/$level/routed_eco.tcl]} {
 # extraction runs in a session of its own: after extract_parasitics in the
 # same session the detailed router found 102,000 violations in the first
 # tenth of the die (the untouched database, routed again, gave 2).
-set ::env(EXTRACT_DB) $out_dir/5_route.odb
+set route_db [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$out_dir/5_route.odb"}]
+set ::env(EXTRACT_DB) $route_db
 set ::env(EXTRACT_SPEF) $out_dir/5_2_eco.spef
 exec openroad -exit -no_init -threads [ord::thread_count] flow/stages/extract.tcl >& $out_dir/logs/eco_extract.log
 
@@ -26,12 +27,12 @@ exec openroad -exit -no_init -threads [ord::thread_count] flow/stages/extract.tc
 # each corner's register (constraints, ::flow_reference).
 set sessions {}
 foreach corner {slow fast} {
-  set script "CORNER=$corner TAP_DB=$out_dir/5_route.odb TAP_SPEF=$out_dir/5_2_eco.spef"
+  set script "CORNER=$corner TAP_DB=$route_db TAP_SPEF=$out_dir/5_2_eco.spef"
   append script " TAP_OUT=$out_dir/reports/5_2_eco_taps_$corner.txt"
   append script " openroad -exit -no_init -threads 2 flow/stages/tap_arrivals.tcl"
   append script " > $out_dir/logs/eco_taps_$corner.log 2>&1 &"
   lappend sessions $script
-  set script "CORNER=$corner REFERENCE_DB=$out_dir/5_route.odb REFERENCE_SPEF=$out_dir/5_2_eco.spef"
+  set script "CORNER=$corner REFERENCE_DB=$route_db REFERENCE_SPEF=$out_dir/5_2_eco.spef"
   append script " REFERENCE_OUT=$out_dir/reports/5_2_eco_reference_$corner.txt"
   append script " openroad -exit -no_init -threads 2 flow/stages/reference.tcl"
   append script " > $out_dir/logs/eco_reference_$corner.log 2>&1 &"
@@ -72,7 +73,7 @@ foreach clock {clk_core clk_reg} {
 # shift mode's hold and removal first, in a session of its own
 # (flow/stages/eco_shift.tcl); the functional repair, the next stage,
 # works on its database
-set ::env(ECO_SHIFT_DB) $out_dir/5_route.odb
+set ::env(ECO_SHIFT_DB) $route_db
 set ::env(ECO_SHIFT_SPEF) $out_dir/5_2_eco.spef
 set ::env(ECO_SHIFT_OUT) $out_dir/5_2_eco_shift.odb
 foreach clock {clk_core clk_reg} {
