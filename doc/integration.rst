@@ -328,11 +328,11 @@ one per broadcast stage.
      - 4 ``clk_reg`` cycles with the clock running
      - ``reg_ack`` goes low and ``reg_req`` is ignored until 3 ``clk_reg``
        cycles after the release. ``bist_done`` and ``bist_fail`` are low
-       from the assertion of the reset until the second ``clk_reg`` edge
-       after the release. A result that ``bist_done`` shows when the reset
-       is asserted stays off the pins until a later run ends. A run that is
-       running at the reset, or ends during it, shows its result from that
-       edge or from its own end, whichever is later. STATUS keeps the
+       from the first ``clk_reg`` edge of the reset until the third
+       ``clk_reg`` edge after the release. A result that ``bist_done`` shows
+       at the first edge of the reset stays off the pins until a later run
+       ends. A run that is running at the reset, or ends during it, shows
+       its result from that edge or from its own end, whichever is later. STATUS keeps the
        earlier result. A ``bist_start`` edge during the reset, or first
        sampled by one of the first three ``clk_reg`` edges after the
        release, requests nothing, and a pin still high then needs a new

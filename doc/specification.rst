@@ -513,13 +513,13 @@ none.
      - 4 ``clk_reg`` cycles with the clock running
      - ``reg_ack`` goes low and the register port ignores ``reg_req`` until
        3 ``clk_reg`` cycles after the release. ``bist_done`` and
-       ``bist_fail`` are low from the assertion of the reset until the
-       second ``clk_reg`` edge after the release. A result that ``bist_done``
-       shows when the reset is asserted, or that an earlier port reset keeps
-       off the pins, stays off the pins until a later run ends. A run
-       that is running at the reset, or ends while it is asserted, shows its
-       result as usual, but not before the second ``clk_reg`` edge after the
-       release. STATUS keeps the earlier result.
+       ``bist_fail`` are low from the first ``clk_reg`` edge of the reset
+       until the third ``clk_reg`` edge after the release. A result that
+       ``bist_done`` shows at the first edge of the reset, or that an
+       earlier port reset keeps off the pins, stays off the pins until a
+       later run ends. A run that is running at the reset, or ends while it
+       is asserted, shows its result as usual, but not before the third
+       ``clk_reg`` edge after the release. STATUS keeps the earlier result.
        A ``bist_start`` edge during the reset, or first sampled by one of the
        first three ``clk_reg`` edges after the release, requests nothing, and
        a pin still high then needs a new edge. Traffic and the core

@@ -129,11 +129,11 @@ every run.
        march after the request (R4, R13). Last, ``rst_reg_n`` is asserted
        for 13 ``clk_reg`` cycles from 370 core cycles after a request, so
        that the march ends inside it, and ``bist_done`` must be low at the
-       first ``clk_reg`` edge after the release and high at the second.
+       first two ``clk_reg`` edges after the release and high at the third.
    * - ``bist_fault``
      - One SRAM with a stuck-at-1 cell (``+sram_fault``): the march fails
        and flags exactly that SRAM, a failing march that ends inside
-       ``rst_reg_n`` shows ``bist_done`` and ``bist_fail`` at the second
+       ``rst_reg_n`` shows ``bist_done`` and ``bist_fail`` at the third
        ``clk_reg`` edge after the release, and ``rst_core_n`` alone then
        clears the result. Once a run has failed, ``bist_done`` high with
        ``bist_fail`` low fails the run.

@@ -23,7 +23,7 @@ that the layout stages see the RTL that they were run on, and synthesizes
        reset only
      - the scan register ``port_reset_q``, stitched after
        ``result_hidden``, a NAND2 and an AOI21 in place of the old OAI21
-   * - ``bist_done`` and ``bist_fail`` low during the port reset
+   * - ``bist_done`` and ``bist_fail`` held low by ``port_reset_q``
      - AND3 and AND4 in place of the pins' AND2 and AND3
 
 Its cells go into free sites beside the registers that they serve, and the

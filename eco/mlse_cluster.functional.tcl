@@ -120,7 +120,7 @@ if {[llength [$old_hidden_d getITerms]]} { error "functional eco: [$old_hidden_d
 odb::dbNet_destroy $old_hidden_d
 $hidden rename {u_register_port.result_hidden$_SDFFE_PN0P_}
 
-# the pins' gates take rst_n as one more input
+# the pins' gates take the registered reset as one more input
 foreach {cell wider extra} {AND2x2_ASAP7_75t_R AND3x2_ASAP7_75t_R C AND3x1_ASAP7_75t_R AND4x1_ASAP7_75t_R D} {
   set gate {}
   foreach iterm [$hidden_n getITerms] {
@@ -136,13 +136,12 @@ foreach {cell wider extra} {AND2x2_ASAP7_75t_R AND3x2_ASAP7_75t_R C AND3x1_ASAP7
     lappend connections [[$iterm getMTerm] getName] $net
     touch $net
   }
-  lappend connections $extra $port_run
+  lappend connections $extra $reset_q_n
   set name [$gate getName]
   set location [$gate getLocation]
   odb::dbInst_destroy $gate
   add_cell $name $wider $location $connections
 }
-touch $port_run
 
 # new cells into free sites beside the registers that they serve
 remove_fillers

@@ -13,7 +13,7 @@ index ec45dc5..a6079e8 100644
        endcase
      end
 diff --git a/rtl/register_port.sv b/rtl/register_port.sv
-index d52fcd7..ded1caa 100644
+index d52fcd7..0c00651 100644
 --- a/rtl/register_port.sv
 +++ b/rtl/register_port.sv
 @@ -25,6 +25,7 @@ module register_port (
@@ -24,13 +24,15 @@ index d52fcd7..ded1caa 100644
    logic issue;
    logic bist_start_q;
  
-@@ -96,15 +97,20 @@ module register_port (
+@@ -96,15 +97,22 @@ module register_port (
      .q     ({bist_fail_sync, bist_done_sync})
    );
  
 -  // after a port reset the pins wait for the next run's result
 +  // Only a result already there at the first edge of a port reset is
 +  // hidden, so a run that ends during the reset shows after the release.
++  // The pins are held low by the registered reset, which keeps rst_reg_n's
++  // test-mode bypass off the path to the pins.
    always_ff @(posedge clk) begin
 -    if (!rst_n)
 -      result_hidden <= 1'b1;
@@ -47,7 +49,7 @@ index d52fcd7..ded1caa 100644
  
 -  assign bist_done = bist_done_sync & ~result_hidden;
 -  assign bist_fail = bist_done_sync & bist_fail_sync & ~result_hidden;
-+  assign bist_done = rst_n & bist_done_sync & ~result_hidden;
-+  assign bist_fail = rst_n & bist_done_sync & bist_fail_sync & ~result_hidden;
++  assign bist_done = ~port_reset_q & bist_done_sync & ~result_hidden;
++  assign bist_fail = ~port_reset_q & bist_done_sync & bist_fail_sync & ~result_hidden;
  
  endmodule

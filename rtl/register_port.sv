@@ -99,6 +99,8 @@ module register_port (
 
   // Only a result already there at the first edge of a port reset is
   // hidden, so a run that ends during the reset shows after the release.
+  // The pins are held low by the registered reset, which keeps rst_reg_n's
+  // test-mode bypass off the path to the pins.
   always_ff @(posedge clk) begin
     port_reset_q <= ~rst_n;
   end
@@ -110,7 +112,7 @@ module register_port (
       result_hidden <= 1'b1;
   end
 
-  assign bist_done = rst_n & bist_done_sync & ~result_hidden;
-  assign bist_fail = rst_n & bist_done_sync & bist_fail_sync & ~result_hidden;
+  assign bist_done = ~port_reset_q & bist_done_sync & ~result_hidden;
+  assign bist_fail = ~port_reset_q & bist_done_sync & bist_fail_sync & ~result_hidden;
 
 endmodule

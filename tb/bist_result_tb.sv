@@ -203,10 +203,17 @@ module bist_result_tb;
     trials_by_case[index]++;
   endtask
 
+  // the pins are low from the first clk_reg edge of a port reset
+  bit reset_edge_seen = 1'b0;
+
+  always @(posedge clk_reg) begin
+    reset_edge_seen <= !reg_rst_n;
+  end
+
   always @(negedge clk_reg) begin
     checked_edges++;
     if (!reg_rst_n) begin
-      if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      if (reset_edge_seen && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
         error($sformatf("bist_done or bist_fail not low during rst_reg_n (%b %b)", bist_done, bist_fail));
       end
     end else if (^{bist_done, bist_fail} === 1'bx) begin

@@ -390,7 +390,7 @@ module mlse_cluster_tb;
       return;
     end
     in_reg_reset = !rst_reg_n;
-    if (in_reg_reset && (bist_done || bist_fail)) begin
+    if (in_reg_reset && edge_time > reg_assert_time && (bist_done || bist_fail)) begin
       fail("bist_done or bist_fail high during rst_reg_n");
     end
     if (in_reg_reset && edge_time > reg_assert_time + 2.0 * REG_PERIOD_NS && reg_ack) begin
@@ -1421,7 +1421,7 @@ module mlse_cluster_tb;
   endtask
 
   // a march that ends while rst_reg_n is asserted shows its result from the
-  // second clk_reg edge after the release
+  // third clk_reg edge after the release
   task automatic bist_through_reg_reset(bit failing, string what);
     realtime requested;
     @(negedge clk_reg);
@@ -1435,15 +1435,17 @@ module mlse_cluster_tb;
       fail($sformatf("%s: bist_done high 370 core cycles after the request", what));
     end
     reg_reset_pulse(13);
-    @(posedge clk_reg);
-    #1.0;
-    if (bist_done !== 1'b0) begin
-      fail($sformatf("%s: bist_done high at the first clk_reg edge after rst_reg_n", what));
+    repeat (2) begin
+      @(posedge clk_reg);
+      #1.0;
+      if (bist_done !== 1'b0) begin
+        fail($sformatf("%s: bist_done high before the third clk_reg edge after rst_reg_n", what));
+      end
     end
     @(posedge clk_reg);
     #1.0;
     if (bist_done !== 1'b1 || bist_fail !== failing) begin
-      fail($sformatf("%s: bist_done %b and bist_fail %b at the second clk_reg edge after rst_reg_n, expected 1 and %b",
+      fail($sformatf("%s: bist_done %b and bist_fail %b at the third clk_reg edge after rst_reg_n, expected 1 and %b",
                      what, bist_done, bist_fail, failing));
     end
   endtask
