@@ -4,7 +4,7 @@ Functional ECO of the cluster
 The routed cluster is built from the RTL of commit e3f2eef, and the changes
 to the top's RTL since then come in as a functional ECO on its routed
 database. ``mlse_cluster.rtl.patch`` holds those changes, written by
-``git diff e3f2eef 3e5edf2 -- rtl/``. The flow synthesizes the cluster's
+``git diff e3f2eef e4afe7a -- rtl/``. The flow synthesizes the cluster's
 layout netlist from a copy of ``rtl/`` with the patch taken back out, so
 that the layout stages see the RTL that they were run on, and synthesizes
 ``rtl/`` itself as sign-off's netlist (``build/mlse_cluster/eco_synth``).
