@@ -452,9 +452,9 @@ from ``scan_in[k]`` to ``scan_out[k]``.
      - ``scan_in[16]``, ``clk_reg`` reset synchronizer, top ``clk_reg``
        flops, ``scan_out[16]``
 
-The core chains hold 3,716 to 3,721 flops and chain 16 holds 73 (fourth
-pass's final netlist, before the routed repair). The fifth pass's slices
-have chains of 1,731 and 1,732 flops.
+The core chains hold 3,731 to 3,736 flops and chain 16 holds 75 (the
+eleventh pass's routed cluster after its functional ECO). The slices have
+chains of 1,731 and 1,732 flops.
 
 During shift ``scan_en`` and ``test_mode`` are held at 1 and both clocks
 run at 100 MHz through their functional pins. Every slice chain ends in a

@@ -1,0 +1,93 @@
+Functional ECO: the BIST mends on the routed cluster
+====================================================
+
+The mends of the BIST result at the register port and of STATUS at the
+end of a run (commits 3e5edf2 and e4afe7a) change the top's RTL after the
+cluster of the eleventh pass had been routed on the RTL of e3f2eef
+(``5_route.odb``, no DRC violation, 17,432 s in the router). A new layout
+run from synthesis takes about ten hours to the views, so the mends come
+in as a functional ECO on the routed database, ahead of the routed repair,
+which routes every signal net again in any case.
+
+Flow
+----
+
+The cluster's layout netlist is synthesized from a copy of ``rtl/`` with
+``eco/mlse_cluster.rtl.patch`` taken back out. That synthesis gave a
+``synth.v`` identical to the eleventh pass's (``cmp``), and the same stage
+stamp, so no layout stage ran again. The synthesis of ``rtl/`` itself
+(``build/mlse_cluster/eco_synth/synth.v``, 21,666 cells against 21,866)
+is sign-off's netlist. ``eco/mlse_cluster.functional.tcl`` finds the
+changed logic from the registers' pins and writes
+``5_route_functional.odb`` in 12 s:
+
+=====================================  ===========================================
+change                                 cells
+=====================================  ===========================================
+FINISH held until ``finish_q``         AO21 on each state bit's D, taking
+                                       ``finish_q``'s D net (FINISH with the
+                                       control reset released) and its QN
+``result_hidden`` at a reset's         scan register ``port_reset_q`` after
+first edge only                        ``result_hidden`` on chain 16, NAND2, AOI21
+                                       in place of the OAI21
+pins held low by ``port_reset_q``      AND3x2 and AND4x1 in place of the pins'
+                                       AND2x2 and AND3x1
+=====================================  ===========================================
+
+Equivalence, ``signoff run --only equiv`` with a scratch configuration
+that names these two files:
+
+=========================================  =======================================
+final netlist                              result against the synthesis of rtl/
+=========================================  =======================================
+``5_route_functional.odb``                 PASS, 6 of 6 items, 45 s
+``5_route.odb`` (no ECO)                   FAIL: outputs ``bist_done``,
+                                           ``bist_fail``; next state of
+                                           ``u_bist_control.state[0]`` and ``[1]``
+=========================================  =======================================
+
+Two faults of the first ECO
+---------------------------
+
+The first ECO gave ``port_reset_q`` a plain flop (DFFHQNx1, as synthesis
+maps it). ``make scan-shift`` requires every flop on a chain, so it became
+a scan flop stitched after ``result_hidden``; chain 16 now has 75 flops.
+
+The first mend of the pins gated them with ``rst_n``. The routed repair's
+shift session, on the extraction of the ECO's database, then read::
+
+    slow corner, max paths
+    clk_reg                                -4.7
+
+    Startpoint: rst_reg_n (input port clocked by clk_reg)
+    Endpoint: bist_fail (output port clocked by clk_reg)
+       4397.0 ^ input external delay
+       5190.0 v _24934_/Y (BUFx2_ASAP7_75t_SL)
+       5223.4 ^ _37078_/Y (INVx1_ASAP7_75t_R)
+       5278.4 ^ _37105_/Y (AND4x1_ASAP7_75t_R)
+       6151.7 ^ bist_fail (out)
+                              -4.7   slack (VIOLATED)
+
+In shift mode ``test_mode`` bypasses the port's reset synchronizer, so the
+gate put a path from the ``rst_reg_n`` pin through the reset's eleven wire
+repeaters and the pin's twenty-one to ``bist_fail``, between a 4 ns input
+and a 4 ns output budget. Commit e4afe7a holds the pins low with
+``~port_reset_q`` instead, which starts the path at a register: the pins
+fall at the first ``clk_reg`` edge of a port reset and show a result from
+the third edge after the release. The same session then read +4,722.7 ps
+for ``clk_reg``.
+
+Routed repair
+-------------
+
+The shift session (``eco_prepare``, 848 s on 12 threads) found 2,427 hold
+endpoints below its 25 ps margin and inserted 1,498 hold buffers:
+
+===================  ==================  =================
+shift mode           before the repair   after
+===================  ==================  =================
+hold, SS             -16.2 ps            +30.7 ps
+hold, FF             -47.9 ps            +25.0 ps
+hold TNS             -453.1 ps           0
+clk_reg setup, SS    +4,722.7 ps         +4,721.7 ps
+===================  ==================  =================
