@@ -166,3 +166,14 @@ routing on 12 threads, ended with exit status 0 after 1,243 s:
 ``bist-result`` passed (144 trials, 0 errors); design, bench, coverage
 and mutants passed at both levels; the early runs and the floorplan and
 chain check passed.
+
+Functional ECO and the BIST mends of 3e5edf2 and e4afe7a: ``.ci/run`` on a
+clean clone of 8be3ed0 with an empty HOME and only PATH, HOME, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE in the environment, at nice 5 beside the cluster's
+full re-route on 12 threads, ended with exit status 0 after 1,773 s.
+``bist-result`` passed (810 trials, 0 errors); design, bench and coverage
+passed at both levels (cluster 99.5 % lines, 97.6 % branches); mutants
+passed at both (cluster 27 of 30 and 16 of 20, with the survivors 3, 28,
+29, 90, 93, 95 and 102 of runs/mutants.rst); the cluster's early run on
+the synthesis of ``rtl/`` (``eco_synth``), the slice's early run and the
+floorplan and chain check passed.

@@ -91,3 +91,23 @@ hold, FF             -47.9 ps            +25.0 ps
 hold TNS             -453.1 ps           0
 clk_reg setup, SS    +4,722.7 ps         +4,721.7 ps
 ===================  ==================  =================
+
+The functional session (``eco``) read the shift session's database with
+the extraction of the ECO's database, and repaired slew (35 nets, 49
+buffers), setup (75 cells resized, 57 of them in flavour) and hold (2
+buffers), 116 cells in all, none of which moved a placed cell:
+
+=====================  ==================  =================
+functional mode        before the repair   after
+=====================  ==================  =================
+setup, SS              -76.2 ps            +20.3 ps
+setup TNS, SS          -1,897.8 ps         0
+hold, SS               +37.9 ps            +37.9 ps
+hold, FF               -0.3 ps             +8.8 ps
+=====================  ==================  =================
+
+These are the flow's own figures on extracted wires for the nets that the
+repairs left alone, with placement estimates for the rest; sign-off's
+come from the final database. The stage then removed every signal wire
+(35,453 more after the 154 of changed cells' nets) and started the full
+re-route on 12 threads at about 07:38.
