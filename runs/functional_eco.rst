@@ -52,6 +52,13 @@ Two faults of the first ECO
 The first ECO gave ``port_reset_q`` a plain flop (DFFHQNx1, as synthesis
 maps it). ``make scan-shift`` requires every flop on a chain, so it became
 a scan flop stitched after ``result_hidden``; chain 16 now has 75 flops.
+``make scan-shift-mlse_cluster`` on that ECO's netlist
+(``5_route_functional.v`` with the pins still gated by ``rst_n``, whose
+chains the final ECO keeps) passed 17 of 17 chains (9,848 s beside the
+routed repair)::
+
+    scan-shift: chain 16 length    75 (netlist    75) inverting        75 bits compared  pass
+    scan-shift: mlse_cluster PASS in 9848 s
 
 The first mend of the pins gated them with ``rst_n``. The routed repair's
 shift session, on the extraction of the ECO's database, then read::
