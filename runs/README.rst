@@ -427,6 +427,15 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      - 6,259
      - 37,722
+   * - functional_eco, cluster
+     - routed repair before re-route (flow)
+     - +20.3
+     - 0
+     - +8.8
+     -
+     -
+     -
+     -
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
