@@ -118,3 +118,31 @@ repairs left alone, with placement estimates for the rest; sign-off's
 come from the final database. The stage then removed every signal wire
 (35,453 more after the 154 of changed cells' nets) and started the full
 re-route on 12 threads at about 07:38.
+
+Re-route and final database
+---------------------------
+
+The full re-route ran through on 12 threads in 3 h 51 min (peak 25.6 GB,
+the CI trial and the slice's sign-off beside it for part of the time),
+with no antenna violation. Violations after each iteration::
+
+    24,096   2,954   1,859   126   13   11   11   0
+
+The eco stage took 14,371 s in all, then the threshold-voltage stage
+188 s, the final stage 161 s, the GDS and the views 117, 89 and 73 s. The
+final stage's own extraction (report ``6_final``; its port budgets are
+not sign-off's) gives::
+
+    cells 40586   flops 4386   scan 4382   cell_area_um2 6449.7   utilization_pct 70.0
+    LVT_pct 19.9   RVT_pct 72.6   SLVT_pct 7.5
+    slow corner, max paths   clk_core    11.1   (TNS 0)
+    slow corner, min paths   clk_core    38.7
+    fast corner, min paths   clk_core     7.2   (TNS 0)
+
+Not run in this session: the cluster's sign-off at full load of this
+database, and the own checks on it (``make ir``, ``flat-timing``,
+``flat-timing-shift``, ``bist-final``, ``scan-shift-mlse_cluster``,
+``power``, ``vt-mix``, ``clock-tree-mlse_cluster``,
+``check-final-mlse_cluster``, ``handoff``). A sign-off run without DRC,
+coverage, bench and mutants was started on it when the session landed;
+its result is not part of this record.
