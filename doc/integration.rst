@@ -406,28 +406,33 @@ come out of the chip's own budget.
      - Run
    * - slice
      - 0.4 %
-     - 0.217 %
-     - 0.302 %
-     - sixth pass, slice sign-off
+     - 0.27 %
+     - 0.26 %
+     - eleventh pass, slice sign-off at 8be3ed0
    * - top
      - 2.0 %
-     - 1.48 %
-     - 1.49 %
-     - sixth pass, cluster sign-off
+     - 2.40 %
+     - 2.42 %
+     - eleventh pass after the functional ECO, cluster sign-off at
+       281c466
    * - sum
      - 2.4 %
-     - 1.70 %
-     - 1.79 %
+     - 2.67 %
+     - 2.68 %
      -
 
-Full-load power on the sixth pass's final netlists is 370.41 mW, of which
-the standard cells take 314.61 mW (typical corner, extracted wires, the
-bench's workload). Idle is 1.9 % and half load 55.9 % of the standard-cell
-figure. These are estimates, because the SRAM has a typical Liberty view
-only. At the workload's own power per cell, the project's analysis
-(``make ir``) gives the slice 0.292 % (VDD) and 0.402 % (VSS) and the top
-1.568 % and 1.562 %, so 2.325 % and 2.455 % in sum at 1.25 times full
-load (the specification's Power plan).
+Sign-off takes each level at full load, on the workload's steady traffic;
+it counts each slice in the top at the power of the slice's own run
+(61.08 mW), 511 mW for the cluster. The top misses its share, and the sum
+at 1.25 times full load is 3.34 % (VDD) and 3.35 % (VSS) against 3 %: an
+open miss (signoff/pending). In that analysis each slice's current enters
+the top's grid along one line at the slice's middle; the drop there rises
+with the line's distance from the nearest bump column (1.53 % to 2.42 %),
+while the top's own cells drop at most 1.16 %. The project's own analysis
+(``make ir``, the specification's Power plan) counts each SRAM at 3 mW
+only in its enabled cycles, 370.92 mW in all, and gives 2.25 % (VDD) and
+2.21 % (VSS) at 1.25 times full load; with every SRAM active, as the
+requirements' full load has it, that count does not hold.
 
 Scan
 ----
@@ -519,12 +524,12 @@ and Requests that meet.
 Open items
 ----------
 
-Figures come from the tenth pass (runs/tenth_pass.rst): the slice of the
-eighth pass (flow of commit b50a075, whose slice stages are those of
-d426d68), the cluster of the ninth pass's routed repair and full re-route
-(flow of commit 814e800) with the threshold-voltage swaps of commit
-029397b's flow, both on the RTL of commit 8c29dec. The cluster's sign-off
-passes every check but hold at the symbol inputs, which is a listed miss.
+Figures come from the slice's sign-off at commit 8be3ed0 on the eleventh
+pass, and from the cluster's sign-off at commit 281c466 on the final
+database of the eleventh pass after the functional ECO and its re-route
+(runs/functional_eco.rst), with the project's own checks on the same
+databases. The cluster's sign-off passes every check but the top's
+static drop, which is a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -534,20 +539,20 @@ passes every check but hold at the symbol inputs, which is a listed miss.
      - Limit
      - Latest figure
      - Run
-   * - cluster sign-off, hold at the symbol inputs (listed miss)
-     - 0 ps or more
-     - -10.7 ps (FF), 73 endpoints, in both modes; at the registers that
-       miss, setup and hold slack add up to about 6 ps, and each
-       picosecond of hold costs two or more of setup at SS
-     - tenth pass, cluster sign-off
+   * - cluster sign-off, static drop of the top (listed miss)
+     - 2.0 % at full load
+     - 2.40 % (VDD), 2.42 % (VSS) at the slices' current entry lines;
+       3.35 % with the slice's share at 1.25 times full load, against 3 %
+     - cluster sign-off at 281c466
    * - flat timing of both netlists
      - 0 ps or more
-     - ``func``: setup -36.6 ps (SS) and hold -3.9 ps (FF) at the symbol
-       inputs; ``shift``: hold -19.5 ps (FF) at ``scan_out[11]`` to
-       ``[15]``; the paths between the levels pass
-     - tenth pass, ``make flat-timing``, ``make flat-timing-shift``
+     - ``func``: setup -11.6 ps (SS, TNS -262.1 ps) at the symbol-input
+       registers; hold passes in both modes (+1.9 ps at FF); the paths
+       between the levels pass
+     - ``make flat-timing``, ``make flat-timing-shift`` on the databases
+       of 281c466's sign-off
 
-Setup, port skew of ``clk_core`` and signal slew, open at the ninth pass,
-pass at the tenth. Shift-mode hold into the slices, removal in shift and
-the clock slew at register pins, open at the sixth pass, pass from the
-ninth.
+The hold at the symbol inputs, a listed miss at the tenth pass, passes
+on this database (+7.2 ps at FF in both modes), as do setup (+11.1 ps at
+SS), the port skew of ``clk_core``, signal and clock slew, shift-mode hold
+into the slices and removal in shift.

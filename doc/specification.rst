@@ -1037,9 +1037,9 @@ case, half load the case with valid data on alternate blocks, and idle the
 clock running without valid data. An SRAM counts 3 mW when active and 0.2
 mW when disabled, from the runs' enable counts, and no SRAM is enabled in
 the idle window. The SRAM has a typical Liberty view only, so every figure
-is an estimate. The figures below come from the tenth pass (slice built
-with commit d426d68's flow, cluster with commit 029397b's), run with
-commit 029397b.
+is an estimate. The figures below come from the final databases of the
+eleventh pass (the cluster after its functional ECO and re-route), run
+with commit 281c466.
 
 .. list-table::
    :header-rows: 1
@@ -1052,24 +1052,24 @@ commit 029397b.
      - Cells, % of full load
      - Limit
    * - full
-     - 36.63
-     - 22.29
+     - 36.64
+     - 21.97
      - 55.80
-     - 371.11
+     - 370.92
      - 100
      -
    * - half
-     - 19.90
-     - 17.09
+     - 19.91
+     - 16.94
      - 34.98
-     - 211.29
+     - 211.21
      - 55.9
      - 60 %
    * - idle
      - 0.27
-     - 3.98
+     - 3.92
      - 9.60
-     - 15.73
+     - 15.67
      - 1.9
      - 15 %
 
@@ -1081,8 +1081,9 @@ straps meet its M6 pins and the top at the points of the committed bump
 plan, and the drop at 1.25 times full load is 1.25 times that at full load,
 since the grid is linear. The wires take each metal's resistance from the
 kit's extraction rules and the vias the flow's values, since the rules give
-none. The levels' drops add. The figures come from the tenth pass's final
-databases with the analysis of commit 029397b (``make ir``).
+none. The levels' drops add. The figures come from the eleventh pass's
+final databases (the cluster after its functional ECO and re-route) with
+the analysis of commit 281c466 (``make ir``).
 
 .. list-table::
    :header-rows: 1
@@ -1096,56 +1097,59 @@ databases with the analysis of commit 029397b (``make ir``).
      - Limit
    * - VDD
      - slice
-     - 0.291 %
-     - 0.232 %
+     - 0.234 %
+     - 0.128 %
      - 0.015 %
-     - 0.364 %
+     - 0.293 %
      -
    * - VDD
      - top
      - 1.568 %
-     - 0.874 %
-     - 0.212 %
-     - 1.959 %
+     - 0.875 %
+     - 0.210 %
+     - 1.960 %
      -
    * - VDD
      - sum
-     - 1.859 %
-     - 1.107 %
-     - 0.228 %
-     - 2.324 %
+     - 1.802 %
+     - 1.003 %
+     - 0.225 %
+     - 2.253 %
      - 3 %
    * - VSS
      - slice
-     - 0.402 %
-     - 0.348 %
+     - 0.207 %
+     - 0.121 %
      - 0.017 %
-     - 0.503 %
+     - 0.259 %
      -
    * - VSS
      - top
-     - 1.562 %
-     - 0.871 %
-     - 0.228 %
+     - 1.563 %
+     - 0.872 %
+     - 0.322 %
      - 1.953 %
      -
    * - VSS
      - sum
-     - 1.964 %
-     - 1.220 %
-     - 0.245 %
-     - 2.455 %
+     - 1.770 %
+     - 0.993 %
+     - 0.338 %
+     - 2.212 %
      - 3 %
 
-The sum meets the limit on both rails. In these figures the slice's VSS
-drop at full load (0.402 %) is at the 0.4 % set aside for it above, with
-its excess at one spot: the west row ends beside the SRAM column, whose
-rails then ran about 4.3 um past their last via stack, where four clock
-buffers share one VSS rail. The strap pair inside those row ends (above)
-was added for it. Sign-off judges each level at full load, on the
-workload's steady traffic, fed over the level's whole pin shapes. It puts
-the eleventh pass's slice, which has that pair, at 0.27 % (VDD) and
-0.26 % (VSS), within its share. The top has not been judged at full load
-yet (its tenth-pass sign-off, over the whole workload run, gave 1.48 %
-and 1.49 %), and ``make ir`` has not been run on the eleventh pass, whose
-cluster is not yet built.
+The sum meets the limit on both rails by this count, in which an SRAM
+draws 3 mW only in the cycles in which it is enabled (55.8 mW for the 48
+at full load); with all 48 active at 3 mW, as the requirements' full load
+has them, the SRAMs draw 144 mW, 88.2 mW more, and this analysis does not
+show the limit met. Sign-off judges each level at full load, on the workload's
+steady traffic, the slice fed over its whole pin shapes and the top at
+the bump plan's points, with each slice at the power of its own sign-off
+run (61.08 mW). It puts the eleventh pass's slice at 0.27 % (VDD) and
+0.26 % (VSS), within its 0.4 % share, and the top at 2.40 % (VDD) and
+2.42 % (VSS) on 511 mW, over its 2.0 % share: in that analysis each
+slice's current enters the top's grid along one line at the slice's
+middle, and the drop there rises with the line's distance from the
+nearest bump column. The two levels then add to 2.68 % at full load and
+3.35 % at 1.25 times full load, against the 3 % limit; this is an open
+miss of the design (signoff/pending).

@@ -436,6 +436,15 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      -
      -
+   * - functional_eco, cluster
+     - sign-off of the final database at 281c466
+     - +11.1
+     - 0
+     - +7.2
+     -
+     - 0
+     - 6,116.7
+     - 40,586
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,

@@ -1,20 +1,22 @@
 name,figure,value
 mlse_cluster,aspect_ratio,15.1665
 mlse_cluster,bench_latency_cycles,210
+mlse_cluster,bench_power_from_ns,1186.55
+mlse_cluster,bench_power_to_ns,1755.38
 mlse_cluster,bench_symbols_per_cycle,12
-mlse_cluster,cell_area_um2,6191.6
+mlse_cluster,cell_area_um2,6116.72
 mlse_cluster,core_area_um2,259172
 mlse_cluster,die_area_um2,264261
 mlse_cluster,excepted_endpoints,340
 mlse_cluster,exceptions,16
-mlse_cluster,hold_slack_ns,-0.010723
+mlse_cluster,hold_slack_ns,0.007167
 mlse_cluster,max_delays_ns,1.111
 mlse_cluster,period_ns,1.111
-mlse_cluster,power_mw,314.258
-mlse_cluster,setup_slack_ns,0.001189
-mlse_cluster,synth_cells,21726
-mlse_cluster,timed_endpoints,21732
-mlse_cluster,wire_length_um,1.03489e+06
+mlse_cluster,power_mw,510.63
+mlse_cluster,setup_slack_ns,0.011123
+mlse_cluster,synth_cells,21963
+mlse_cluster,timed_endpoints,21748
+mlse_cluster,wire_length_um,1.01876e+06
 mlse_slice,bench_latency_cycles,210
 mlse_slice,bench_power_from_ns,1186.55
 mlse_slice,bench_power_to_ns,1755.38
