@@ -177,3 +177,12 @@ passed at both (cluster 27 of 30 and 16 of 20, with the survivors 3, 28,
 29, 90, 93, 95 and 102 of runs/mutants.rst); the cluster's early run on
 the synthesis of ``rtl/`` (``eco_synth``), the slice's early run and the
 floorplan and chain check passed.
+
+Sign-off records of the cluster after the functional ECO: ``.ci/run`` on a
+clean clone of 19d1c86 with an empty HOME and only PATH, HOME, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE in the environment, with nothing else running,
+started at 21:12:53 and ended with exit status 0 at 21:33:58 (1,265 s).
+``bist-result`` passed (0 errors in 80,826 ``clk_reg`` edges); lock was
+not applicable without the lead's copy; design, bench, coverage and
+mutants passed at both levels, and the early runs and the floorplan and
+chain check passed.
