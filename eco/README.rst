@@ -48,10 +48,14 @@ stage reads:
        stitched after ``port_reset_q``), and an OR2 of the two registers'
        QN in place of the first ECO's NAND2 as ``result_hidden``'s set term
 
-Its cells go into free sites beside the registers; the nets that it
-changes, and every net whose global route guides come within 6 um of a
-new cell, lose their wires and are routed again incrementally, and every
-other wire stays.
+Its cells go into free sites beside the registers, and the nets that it
+changes lose their wires. The router then runs in single steps: one pass
+in its incremental mode, which keeps every wire that it finds and routes
+the nets without one, then up to twelve passes in its repair mode, which
+work where a violation lies and may move the wires beside it. For the
+route the clock tree's non-default rules (twice the LEF's spacing) are
+taken off the nets that the ECO leaves as they are, and put back after
+it. The stage fails if the router's report lists any violation.
 
 The cluster's sign-off compares the final netlist with the synthesis of ``rtl/``
 (equivalence), and its ``[frozen]`` table holds the ports, pin shapes and

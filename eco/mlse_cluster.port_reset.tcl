@@ -8,12 +8,10 @@ source flow/stages/eco_sites.tcl
 # shown_q takes the pins' level, and result_hidden's set term becomes
 # port_reset_q & shown_q in place of a reset that port_reset_q has not yet
 # seen. Nets are found from the registers' pins. The nets that the change
-# touches lose their wires and are routed again, incrementally; every other
-# wire stays.
+# touches lose their wires and are routed again; the router may then move
+# the wires beside a violation, and every other wire stays.
 set_thread_count $::env(ROUTE_THREADS)
-# The database alone, as the route stage reads it: with the kit's LEFs read
-# ahead of it, the router's first pass found 587 violations on wires that it
-# had not touched (mostly M2 spacing) and did not clear them.
+# the database alone, as the route stage reads it
 read_db $out_dir/5_4_vt.odb
 set block [ord::get_db_block]
 
@@ -161,39 +159,6 @@ foreach inst $eco_cells location $eco_locations {
   puts "port reset eco: [$inst getName] ([master_of $inst]) at [$inst getLocation]"
 }
 
-# Every net whose global route guides come within 6 um of a new cell is
-# routed again too: with only the changed nets' wires removed, the router
-# kept the old wires and left two shorts beside the new cells
-# (reg_leaf_2_clk against net2648 on M4, and net _19681_'s old M2 wire
-# across shown_q), since in incremental mode it does not move a kept wire
-# in its first passes.
-set window_margin [expr {6 * [$block getDbUnitsPerMicron]}]
-set windows {}
-foreach inst $eco_cells {
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box yMin] - $window_margin}] \
-    [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $window_margin}]]
-}
-set nearby 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] eq "NULL" || [dict exists $eco_nets [$net getName]]} continue
-  set hit 0
-  foreach guide [$net getGuides] {
-    set r [$guide getBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$r xMax] >= $x0 && [$r xMin] <= $x1 && [$r yMax] >= $y0 && [$r yMin] <= $y1} { set hit 1 }
-    }
-    if {$hit} break
-  }
-  if {$hit} {
-    touch $net
-    incr nearby
-  }
-}
-puts "port reset eco: $nearby more nets with guides near the new cells"
-
 set removed 0
 dict for {name net} $eco_nets {
   if {[$net getWire] ne "NULL"} {
@@ -214,13 +179,97 @@ foreach vt {R L SL} {
 }
 filler_placement $fill_cells
 check_placement -verbose
-# The router takes two passes (-droute_end_iter 1), over an hour each. In
-# incremental mode it keeps the old wires, and on this database it counted
-# 587 violations after its first pass and 498 after its second, 493 of them
-# on clock nets, which carry a non-default spacing rule (sign-off holds
-# them to the LEF's spacing), and sign-off's routing check of the wires
-# before the change found none. Sign-off's routing check judges the result.
-detailed_route -output_drc $out_dir/reports/5_5_port_reset_drc.rpt -droute_end_iter 1 -verbose 1
+# The route. Run as a whole, the router's first three passes keep every
+# wire that it finds (incremental mode) and route only the nets without
+# one; each covers the whole die (over an hour on 12 threads). Here one
+# such pass routes the changed nets, and then passes in the router's
+# repair mode, which work only where a violation lies and may move the
+# wires of the nets beside it, clear what the first pass left. The
+# arguments are those of the router's own schedule: window size, offset,
+# maze iterations, shape, marker and fixed-shape costs, marker decay,
+# mode (3 incremental, 0 repair, 2 repair with neighbours) and whether to
+# follow the guides.
+#
+# The clock tree's nets carry non-default rules of twice the LEF's
+# spacing at the LEF's width. The router holds a kept wire of such a net
+# to its rule and flags about 490 places across the die where the routed
+# repair's wires stand closer than that to a rail or a pin, which a repair
+# pass then visits all over the die. Sign-off's routing check holds every
+# wire to the LEF's rules, so for the route the rules are taken off every
+# net that this ECO leaves as it is, and put back after it; the nets that
+# the ECO routes keep theirs.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $eco_nets [$net getName]]} continue
+  dict set ruled [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
+puts "port reset eco: non-default rules taken off [dict size $ruled] nets for the route"
+
+set drc_report $out_dir/reports/5_5_port_reset_drc.rpt
+detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+set counts [list [drt::detailed_route_num_drvs]]
+puts "port reset eco: [lindex $counts end] violations after the incremental pass"
+set repair_steps {
+  {7 0 8 8 32 8 0.95 0 0} {7 -1 8 8 32 8 0.95 0 0} {7 -2 8 8 32 8 0.95 0 0}
+  {7 -3 8 8 32 8 0.95 0 0} {7 -4 8 8 32 8 0.95 0 0} {7 -5 8 8 32 8 0.95 0 0}
+  {7 -6 8 8 32 8 0.95 0 0} {7 0 8 16 64 16 0.95 0 0} {7 -2 8 16 64 16 0.95 0 0}
+  {7 -4 8 16 64 16 0.95 0 0} {7 -6 8 16 64 16 0.95 0 0} {9 -2 8 32 128 32 0.99 2 0}
+}
+foreach step $repair_steps {
+  if {[lindex $counts end] == 0} break
+  drt::step_dr {*}$step
+  lappend counts [drt::detailed_route_num_drvs]
+  puts "port reset eco: [lindex $counts end] violations after a repair pass ($step)"
+}
+drt::step_end
+puts "port reset eco: violations after each pass: $counts"
+
+dict for {name rule} $ruled {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+# the router's report, read back: the stage fails on any violation
+proc read_violations {file} {
+  if {![file exists $file]} { error "port reset eco: no report $file" }
+  set f [open $file]
+  set text [read $f]
+  close $f
+  set result {}
+  set entry {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      if {[llength $entry] && [lindex $entry 1] eq ""} { error "port reset eco: incomplete entry $entry" }
+      if {[llength $entry]} { lappend result $entry }
+      set entry [list $type {} {} {}]
+    } elseif {[regexp {^srcs: (.*)$} $line -> sources] && [llength $entry] == 4} {
+      lset entry 3 $sources
+    } elseif {[regexp {^bbox = (\(.*\)) on Layer (\S+)$} $line -> box layer] && [llength $entry] == 4} {
+      lset entry 1 $layer
+      lset entry 2 $box
+    } else {
+      error "port reset eco: unparsed line in $file: $line"
+    }
+  }
+  if {[llength $entry]} {
+    if {[lindex $entry 1] eq ""} { error "port reset eco: incomplete entry $entry" }
+    lappend result $entry
+  }
+  return $result
+}
+
+set violations [read_violations $drc_report]
+foreach violation $violations {
+  puts "port reset eco: left: [join $violation { | }]"
+}
+if {[llength $violations] != [lindex $counts end]} {
+  error "port reset eco: the report lists [llength $violations] violations, the router counted [lindex $counts end]"
+}
+if {[llength $violations]} { error "port reset eco: [llength $violations] violations left" }
 
 # global_connect skips cells marked do not touch, so the marks are taken
 # off around it

@@ -299,8 +299,9 @@ $(SLICE)/5_4_hold.odb: $(SLICE)/hold.sum
 $(SLICE)/final.sum: $(SLICE)/5_4_hold.odb flow-force
 	$(call flow_stamp,$(SLICE)/hold.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
-# the second functional ECO, on the repaired database, with an
-# incremental route of the nets that it changes
+# the second functional ECO, on the repaired database: a route of the
+# nets that it changes, then the router's repair passes where violations
+# lie
 $(CLUSTER)/port_reset_eco.sum: $(CLUSTER)/5_4_vt.odb flow-force
 	$(call flow_stamp,$(CLUSTER)/vt.sum $(CLUSTER_PORT_RESET_PATCH) $(FLOW_OPENROAD) flow/stages/eco_sites.tcl \
 	  eco/mlse_cluster.port_reset.tcl)

@@ -446,12 +446,22 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 6,116.7
      - 40,586
    * - port_reset_eco, cluster
-     - second functional ECO, two router passes (flow)
+     - second functional ECO, two incremental router passes (a7a39e5)
      -
      -
      -
      -
-     - 498 (2 shorts)
+     - 498 (30 beside the new cells, 2 shorts)
+     -
+     -
+   * - port_reset_eco, cluster
+     - second functional ECO, incremental pass then repair passes, rules
+       off the untouched clock nets (this flow)
+     -
+     -
+     -
+     -
+     - 116 after the incremental pass; running
      -
      -
 

@@ -57,70 +57,66 @@ guides.
 Route
 -----
 
-The router keeps every other wire in incremental mode, and each of its
-passes covers the whole die. Its first pass took 57 to 72 minutes on 12
-threads (peak 24.3 GB) and counted 587 violations, the same count in both
-runs that finished it:
+Each run below read ``5_4_vt.odb`` (or, for the third, the database of the
+first) and ran the router on 12 threads.
 
-=====================  ====  ====  ====  ====  ====  ====  ====  ====
-violation              M1    M2    M3    V3    M4    V4    M5    M6
-=====================  ====  ====  ====  ====  ====  ====  ====  ====
-metal spacing          47    425   31    0     15    0     9     4
-short                  0     8     3     0     16    0     0     0
-end of line, keep-out  0     10    0     0     11    0     0     0
-other                  0     0     0     1     2     1     3     1
-=====================  ====  ====  ====  ====  ====  ====  ====  ====
+1. Commit a7a39e5: the six changed nets routed incrementally in two
+   router passes (``-droute_end_iter 1``; 8,968 s for the stage, peak
+   24.3 GB). 587 violations after the first pass, 498 after the second.
+   30 of the 498 lie beside the new cells and are real: two shorts
+   (``reg_leaf_2_clk``'s new M4 wire against ``net2648`` at (759.5,
+   111.5) um, ``_19681_``'s kept M2 wire across ``shown_q`` at (764.1,
+   107.6) um), 24 spacing and end-of-line flags on ``reg_leaf_2_clk``
+   or ``net8154``, against the wires and pins beside them on M2 to M4
+   or within ``reg_leaf_2_clk``'s own M3 wire, one cut spacing on ``net199`` and the end-of-line flags of
+   ``_19681_``. The other 468 name a clock net with a non-default rule
+   on wires that the ECO did not touch. On that database's netlist
+   sign-off's equivalence passed 6 of 6 (``5_4_vt.odb`` fails it:
+   ``result_hidden``'s next state differs and ``shown_q`` has no partner)
+   and chain 16 traced at 76 flops (75 before); ``make
+   scan-shift-mlse_cluster SCAN_JOBS=3`` on that netlist passed 17 of 17
+   chains (chain 16 of 76 flops) in 6,986 s, this session. It was not
+   signed off.
+2. Commit ca5a622: the wires of the 816 nets whose guides come within
+   6 um of a new cell removed as well. 2,008 violations (547 shorts)
+   after the first pass (70 minutes); stopped.
+3. A repair stage on the database of run 1 (not committed): the 14 nets
+   named in the 30 real violations routed again in one pass (68
+   minutes). 619 violations, 163 of them real (48 shorts), since the
+   nets routed again had to go round the wires kept around them;
+   stopped in its second round.
+4. The router in single steps: one incremental pass, then up to twelve
+   passes in its repair mode, which may move the wires beside a
+   violation. The incremental pass ended as in run 1 (587, 68 minutes);
+   the first repair pass visited the whole die at the pace of a full
+   pass (10 % in 8.6 minutes, 575 violations), since the clock tree's
+   flags lie all over it; stopped.
 
-The total wire length stayed at 1,018,761 um (1,018,760 um before), so the
-router kept the old wires. The first run, which read the kit's LEFs ahead
-of the database, was stopped in its second pass, which had cleared 10 of
-the 587 at 20 % after 15 minutes; the second, which reads the database
-alone as the route stage does, gave the same counts at 20 and 30 % and was
-stopped so that the router could be limited in passes. With
-``-droute_end_iter 1`` the router ran two passes (8,968 s for the stage)
-and ended with 498 violations:
+The cause of runs 1 to 3: a run of the router as a whole makes its first
+three passes in incremental mode, which keeps every wire that it finds
+and routes only the nets without one, so a net routed again goes round
+the kept wires and nothing moves them; only the repair passes that
+follow move wires beside a violation. The cause of the slow passes: the
+clock tree's nets carry non-default rules of twice the LEF's spacing at
+the LEF's width, and the router holds their kept wires to that rule, so
+it flags about 490 places across the die and visits each.
 
-=====================  ====  ====  ====  ====  ====
-violation              M1    M2    M3    V3    M4
-=====================  ====  ====  ====  ====  ====
-metal spacing          47    422   11    0     8
-short                  0     1     0     0     1
-end of line, keep-out  0     7     0     0     0
-cut spacing            0     0     0     1     0
-=====================  ====  ====  ====  ====  ====
+5. The script as committed: the same single steps, with the non-default
+   rules taken off the 254 nets that the ECO leaves as they are for the
+   route and put back after it (sign-off's routing check holds every wire
+   to the LEF's rules; ``reg_leaf_2_clk`` keeps its rule). The
+   incremental pass took 28 minutes and left 116 violations.
+   The first repair pass had reached 108 at 40 % after 29 minutes, each
+   repair pass again covering the whole die (about 70 minutes); the run
+   was still going when this record was committed.
 
-Of the 498, 493 name a clock net, and clock nets carry a non-default
-spacing rule, which sign-off's routing check does not apply (it holds them
-to the LEF's spacing, and found no violation on these wires before the
-change, sign-off at 281c466). 157 lie within the 50 x 30 um around the
-new cells. The two shorts lie beside the new cells and are real: the
-re-routed clock leaf ``reg_leaf_2_clk`` against the kept wire of
-``net2648`` on M4 at (759.5, 111.5) um, and the kept M2 wire of
-``_19681_`` across ``shown_q`` at (764.1, 107.6) um. The router does not
-move a kept wire in its first passes.
+The stage's own check of the router's report fails on any violation: it
+would have failed runs 1 and 3 (498 and 619 violations), and the same
+reader stopped with an error on a report with an unparsed line
+(``box = (1) on Layer M4`` in place of ``bbox = ...``).
 
-That database (``5_5_port_reset.odb`` of the second run) went through the
-final stage. On its netlist:
-
-- ``signoff run signoff/mlse_cluster.toml --only equiv`` (own ``--out``)
-  passed 6 of 6 items in 59 s; the same check with the database before
-  the ECO (``5_4_vt.odb``) failed: ``u_register_port.result_hidden``'s
-  next state differs, and ``u_register_port.shown_q`` has no partner;
-- ``scripts/scan_shift.py --trace-only`` traced chain 16 at 76 flops
-  (75 before), non-inverting, on ``clk_reg``.
-
-It was not signed off, since the two shorts stand.
-
-The third run, now in the script, also removes the wires of every net
-whose global route guides come within 6 um of a new cell (816 nets, the
-two of the shorts, the register port's clock leaves and some clock trunk
-nets among them; 822 wires removed in all), so that the router lays them
-again with the changed nets. It started at 02:27, and its first pass
-(70 minutes, peak 24.8 GB) ended with 2,008 violations, 547 of them
-shorts (185 on M6, 147 on M4, 102 on M2), where the second run had 587
-after the same pass. With one pass left under ``-droute_end_iter 1`` it
-could not end clean, so it was stopped at 03:47. The stage therefore has
-no clean result: the next step is the full re-route of the routed repair
-(every signal wire removed and laid again on the guides, 3 h 51 min in
-runs/functional_eco.rst) in place of the incremental route, then the
-final stage, the views and the cluster's sign-off.
+The slice was signed off again on the same tree (``signoff run
+signoff/mlse_slice.toml -j 3 --record``, beside run 5): ``SIGNOFF PASS
+mlse_slice: 28 passed``, with the same figures as at 8be3ed0 (setup +9.6
+ps, hold +1.9 ps, 61.08 mW); its drc took 3,222 s. None of the slice's
+inputs changed since then.
