@@ -461,7 +461,16 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      -
      -
-     - 116 after the incremental pass; running
+     - 116 after the incremental pass, 0 after the sixth repair pass
+     -
+     -
+   * - port_reset_eco, cluster
+     - final (flow extraction)
+     - +10.3
+     - 0
+     - +7.0
+     -
+     - 0
      -
      -
 

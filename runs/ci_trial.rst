@@ -203,3 +203,6 @@ threads, ended with exit status 0 after 2,244 s, with the same results as
 on a7a39e5 (``bist-result`` 0 errors in 114,946 ``clk_reg`` edges; design,
 bench, coverage and mutants at both levels; the early runs and the
 floorplan and chain check).
+
+Second functional ECO with repair passes: ``.ci/run`` on a clean clone of
+2471639, in the same way, ended with exit status 0 after 1,523 s.

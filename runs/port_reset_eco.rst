@@ -105,15 +105,38 @@ it flags about 490 places across the die and visits each.
    rules taken off the 254 nets that the ECO leaves as they are for the
    route and put back after it (sign-off's routing check holds every wire
    to the LEF's rules; ``reg_leaf_2_clk`` keeps its rule). The
-   incremental pass took 28 minutes and left 116 violations.
-   The first repair pass had reached 108 at 40 % after 29 minutes, each
-   repair pass again covering the whole die (about 70 minutes); the run
-   was still going when this record was committed.
+   incremental pass took 28 minutes and left 116 violations. The repair
+   passes then left 88, 17, 12, 10, 10 and 0: the first took 76.5
+   minutes, the next five 3.8, 1.6, 1.5, 1.4 and 5.1 minutes, and the
+   sixth ended with none, so the loop stopped there, six of its twelve
+   passes unused.
+   The stage took 7,308 s in all (peak 27.8 GB), with no antenna
+   violation, 1,018,777 um of wire, and an empty DRC report, which the
+   stage's reader parsed and matched against the router's count of 0.
 
 The stage's own check of the router's report fails on any violation: it
 would have failed runs 1 and 3 (498 and 619 violations), and the same
 reader stopped with an error on a report with an unparsed line
 (``box = (1) on Layer M4`` in place of ``bbox = ...``).
+
+Final database and partial sign-off
+-----------------------------------
+
+``make final-mlse_cluster`` then wrote ``6_final.odb``, the netlist, DEF,
+SPEF and GDS from that database. The final stage's report, on the flow's
+own extraction: setup WNS +10.3 ps, TNS 0, hold WNS +7.0 ps. Its netlist
+is byte for byte that of run 1, so the scan shift of run 1's netlist (17
+of 17 chains) holds for it. On that final database ``signoff run
+signoff/mlse_cluster.toml --only equiv,frozen,routing -j 4`` passed all
+three: equiv 6 of 6 (84 s), frozen 4 of 4 (194 s), routing 6 of 6 (1,432
+s). ``make views-mlse_cluster`` was started after the final stage; its
+result was not read.
+
+Not run on this layout: the rest of the cluster's sign-off (slack,
+clocks, electrical, power, ir, drc, lvs, gatesim and the rest) and the
+project's own checks on the final databases. The machine was replaced
+before they ran, and the build folder, with every database of both
+levels, was lost with it. The next section gives the rebuild.
 
 The slice was signed off again on the same tree (``signoff run
 signoff/mlse_slice.toml -j 3 --record``, beside run 5): ``SIGNOFF PASS
