@@ -55,7 +55,11 @@ the nets without one, then up to twelve passes in its repair mode, which
 work where a violation lies and may move the wires beside it. For the
 route the clock tree's non-default rules (twice the LEF's spacing) are
 taken off the nets that the ECO leaves as they are, and put back after
-it. The stage fails if the router's report lists any violation.
+it, so a wire that the repair passes lay beside one of those clock wires
+is held to the LEF's spacing from it, not to twice that; sign-off's
+routing check holds every wire to the LEF's rules, and no check measures
+how many such places there are. The stage fails if the router's report
+lists any violation.
 
 The cluster's sign-off compares the final netlist with the synthesis of ``rtl/``
 (equivalence), and its ``[frozen]`` table holds the ports, pin shapes and

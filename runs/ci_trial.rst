@@ -206,3 +206,10 @@ floorplan and chain check).
 
 Second functional ECO with repair passes: ``.ci/run`` on a clean clone of
 2471639, in the same way, ended with exit status 0 after 1,523 s.
+
+Records of the finished route of the second functional ECO: ``.ci/run`` on
+a clean clone of 707fa47, in the same way, at nice 12 beside the slice's
+rebuild (placement to detailed route), ended with exit status 0 after
+1,247 s: ``bist-result`` 0 errors in 114,946 ``clk_reg`` edges; design,
+bench, coverage and mutants passed at both levels; the early runs and the
+floorplan and chain check passed.
