@@ -143,3 +143,42 @@ signoff/mlse_slice.toml -j 3 --record``, beside run 5): ``SIGNOFF PASS
 mlse_slice: 28 passed``, with the same figures as at 8be3ed0 (setup +9.6
 ps, hold +1.9 ps, 61.08 mW); its drc took 3,222 s. None of the slice's
 inputs changed since then.
+
+Rebuild from synthesis
+----------------------
+
+The next session began on a new machine with an empty cache, so both
+levels are being built again from the committed files in an empty build
+folder, with the flow's fixed thread counts (4; detailed route 8 for the
+slice, 12 for the cluster): ``make final-mlse_slice views-mlse_slice``,
+then ``make groute-mlse_cluster``, on the flow of 2471639 (the working
+copy differed from it only in run records).
+
+Slice stage times (s), with a CI trial beside the first ones: synthesis
+280, floorplan 98, placement 198, tree 271, global route 238, detailed
+route 3,092, hold swap 158 (one swap), final 163, views 101, 107 and 99.
+At global route the flow's figures equal the eleventh pass's (setup +12.8
+ps, hold +5.8 ps), but the detailed router's violations after each
+iteration were 25,246, 3,695, 2,836, 95, 1, 1 and 0, where the eleventh
+pass's were 24,983, 3,654, 2,643, 55, 3, 3 and 0, so this slice is not the
+layout signed off at 8be3ed0. What makes the router differ from the
+same global route at the same thread count is not known.
+
+``signoff run signoff/mlse_slice.toml -j 4 --record`` on it, on the tree
+of 340ce16 (1,894 s)::
+
+    SIGNOFF PASS mlse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +12.05 ps (SS), hold +2.14 ps (FF), port skew 51.0 ps (SS),
+clock slew 20.2 ps (TT), 61.08 mW (24.42 mW of it the SRAMs'), static
+drop 0.268 % (VDD) and 0.258 % (VSS), 373,249 um of wire, coverage 99.5 %
+of lines and 97.1 % of branches, mutants 100 % and 70 % (control). The
+record step wrote the slice's rows of runs/signoff.csv. On the same
+databases ``make check-final-mlse_slice`` passes (utilization 53.2 %,
+every flop on a chain), ``make clock-tree-mlse_slice`` passes (register
+insertion 314.2 ps at SS with 47.7 ps of skew, 183.2 ps at FF) and ``make
+scan-shift-mlse_slice`` passes (chains of 1,732, 1,732, 1,731 and 1,731
+flops, 248 s). The slice's picture is runs/mlse_slice_routed_rebuild.png.
+
+Cluster stage times (s) on these views: synthesis 31, floorplan 539,
+placement 681.
