@@ -19,7 +19,7 @@ model-check:
 # levels, the slice through global placement, early sign-off and the
 # floorplan check, with the function checks beside the flow
 test: model-check
-	$(MAKE) -j 3 bist-result ci-function-mlse_slice ci-function-mlse_cluster ci-flow
+	$(MAKE) -j 3 bist-result router-report ci-function-mlse_slice ci-function-mlse_cluster ci-flow
 
 ci: test
 

@@ -1,11 +1,12 @@
 source flow/lib/common.tcl
 source flow/stages/eco_sites.tcl
 
-# Gates of eco/mlse_cluster.rtl.patch on the routed cluster, whose layout
-# is built from the RTL without it. Nets are found from the registers'
-# pins, since gate and net names of the synthesized netlist differ from
-# one synthesis to the next. The new wires are left to the routed repair,
-# which routes every signal net again.
+# Gates of eco/mlse_cluster.rtl.patch and then of
+# eco/mlse_cluster.port_reset.patch on the routed cluster, whose layout is
+# built from the RTL without them, so that the database comes to rtl/.
+# Nets are found from the registers' pins, since gate and net names of the
+# synthesized netlist differ from one synthesis to the next. The new wires
+# are left to the routed repair, which routes every signal net again.
 read_physical
 read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
@@ -55,6 +56,21 @@ proc add_cell {name cell location connections} {
 
 proc touch {args} {
   foreach net $args { dict set ::eco_nets [$net getName] $net }
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+# the net's input pins, as {instance pin} pairs
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $result
 }
 
 set eco_cells {}
@@ -151,6 +167,88 @@ foreach inst $eco_cells location $eco_locations {
   eco_place $inst $x $y
   puts "functional eco: [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
 }
+
+# register_port, second patch: a result is hidden when the pins showed it
+# at the edge at which port_reset_q rose, so that only port_reset_q samples
+# the reset's assertion. A new scan register shown_q takes the pins' level,
+# and result_hidden's set term becomes port_reset_q & shown_q in place of a
+# reset that port_reset_q has not yet seen.
+set reset_q [find_inst {u_register_port.port_reset_q$_DFF_P_}]
+set hidden [find_inst {u_register_port.result_hidden$_SDFFE_PN0P_}]
+set first [find_inst eco_port_reset_first]
+set hidden_next [find_inst eco_result_hidden_next]
+set port_reset [pin_net $reset_q D]
+set reset_q_n [pin_net $reset_q QN]
+set hidden_n [pin_net $hidden QN]
+set first_n [pin_net $first Y]
+if {[pin_net $first A] ne $port_reset || [pin_net $first B] ne $reset_q_n} {
+  error "functional eco: [$first getName] is not the set term of result_hidden"
+}
+if {[pin_net $hidden_next A2] ne $first_n || [pin_net $hidden_next A1] ne $hidden_n
+    || [pin_net $hidden D] ne [pin_net $hidden_next Y]} {
+  error "functional eco: [$hidden_next getName] is not result_hidden's next state"
+}
+
+# the pins' gate of bist_done: the AND3 that port_reset_q's QN and
+# result_hidden's QN both feed, whose output reaches the bist_done port
+# through repeaters only
+set done_gate {}
+foreach load [loads $reset_q_n] {
+  lassign $load inst pin
+  if {[string match AND3* [master_of $inst]]} { lappend done_gate $inst }
+}
+if {[llength $done_gate] != 1} { error "functional eco: [llength $done_gate] AND3 gates read port_reset_q" }
+set done_gate [lindex $done_gate 0]
+set done_level [pin_net $done_gate Y]
+set net $done_level
+set port {}
+for {set step 0} {$step < 40} {incr step} {
+  foreach bterm [$net getBTerms] { lappend port [$bterm getName] }
+  if {[llength $port]} break
+  set next [loads $net]
+  if {[llength $next] != 1 || ![string match BUF* [master_of [lindex $next 0 0]]]} {
+    error "functional eco: [$net getName] does not reach a port through repeaters"
+  }
+  set net [pin_net [lindex $next 0 0] Y]
+}
+if {$port ne "bist_done"} { error "functional eco: [$done_gate getName] drives $port, not bist_done" }
+puts "functional eco: bist_done gate [$done_gate getName] ([master_of $done_gate]), $step repeaters to the port"
+
+# port_reset_q's scan successor: the one load of its QN that is not a
+# gate of the pins or the set term
+set chain_next {}
+foreach iterm [$reset_q_n getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $first || $inst eq $done_gate || [string match AND4* [master_of $inst]]} continue
+  lappend chain_next $iterm
+}
+if {[llength $chain_next] != 1} { error "functional eco: port_reset_q has [llength $chain_next] scan successors" }
+set chain_next [lindex $chain_next 0]
+if {[[$chain_next getMTerm] getName] ne "SI"} {
+  error "functional eco: port_reset_q's QN reaches [[$chain_next getInst] getName] at [[$chain_next getMTerm] getName], not a scan input"
+}
+
+# shown_q takes the pins' level and joins the chain after port_reset_q;
+# an OR2 of the two QN, low when both are set, replaces the NAND2
+set first_patch_cells [llength $eco_cells]
+set eco_cells {}
+set eco_locations {}
+set shown_n [new_net eco_shown_q_n]
+add_cell {u_register_port.shown_q$_DFF_P_} SDFHx1_ASAP7_75t_L [$reset_q getLocation] \
+  [list CLK [pin_net $reset_q CLK] D $done_level QN $shown_n SE [pin_net $reset_q SE] SI $reset_q_n]
+$chain_next disconnect
+$chain_next connect $shown_n
+touch [pin_net $reset_q CLK] [pin_net $reset_q SE] $done_level $reset_q_n $shown_n $first_n
+set location [$first getLocation]
+odb::dbInst_destroy $first
+add_cell eco_result_hidden_set_n OR2x2_ASAP7_75t_R $location [list A $reset_q_n B $shown_n Y $first_n]
+eco_site_map
+foreach inst $eco_cells location $eco_locations {
+  lassign $location x y
+  eco_place $inst $x $y
+  puts "functional eco: [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
+}
 global_connect
 
 set removed 0
@@ -160,6 +258,6 @@ dict for {name net} $eco_nets {
     incr removed
   }
 }
-puts "functional eco: [llength $eco_cells] cells placed, $removed wires removed"
+puts "functional eco: [expr {$first_patch_cells + [llength $eco_cells]}] cells placed, $removed wires removed"
 check_placement -verbose
 save_stage 5_route_functional

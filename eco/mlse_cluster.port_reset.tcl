@@ -1,3 +1,7 @@
+# Not part of the build: the flow of commit 2471639 ran this script as the
+# cluster's stage port_reset_eco; the functional ECO
+# (eco/mlse_cluster.functional.tcl) now brings the same gates in ahead of
+# the routed repair (eco/README.rst).
 source flow/lib/common.tcl
 source flow/stages/eco_sites.tcl
 

@@ -57,8 +57,7 @@ flow-force:
   $(BUILD_ROOT)/%/5_1_grt.odb $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/6_final.odb\
   $(BUILD_ROOT)/%/eco_shift.sum $(BUILD_ROOT)/%/5_2_eco_shift.odb $(BUILD_ROOT)/%/eco.sum $(BUILD_ROOT)/%/5_3_eco.odb \
   $(CLUSTER)/vt.sum $(CLUSTER)/5_4_vt.odb $(SLICE)/hold.sum $(SLICE)/5_4_hold.odb \
-  $(CLUSTER)/eco_synth/synth.sum $(CLUSTER)/eco_synth/synth.v $(CLUSTER)/functional_eco.sum $(CLUSTER)/5_route_functional.odb \
-  $(CLUSTER)/first_eco_rtl.sum $(CLUSTER)/port_reset_eco.sum $(CLUSTER)/5_5_port_reset.odb
+  $(CLUSTER)/eco_synth/synth.sum $(CLUSTER)/eco_synth/synth.v $(CLUSTER)/functional_eco.sum $(CLUSTER)/5_route_functional.odb
 
 # The checksum covers the inputs' contents alone, not their paths, so that
 # a level built in another folder can be moved here. The stamp lines run
@@ -96,11 +95,11 @@ $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.sum
 	$(call flow_run,$*,synth,,$(call yosys_stage,synth))
 
 # The cluster is laid out from its RTL without eco/mlse_cluster.rtl.patch
-# and eco/mlse_cluster.port_reset.patch, which two functional ECOs on the
-# routed database then bring in: the first ahead of the routed repair, the
-# second on the repaired database. Its layout netlist is synthesized from a
-# copy of rtl/ with both patches taken back out, and sign-off compares the
-# final netlist with eco_synth/synth.v, the synthesis of rtl/ itself.
+# and eco/mlse_cluster.port_reset.patch, which a functional ECO on the
+# routed database then brings in ahead of the routed repair. Its layout
+# netlist is synthesized from a copy of rtl/ with both patches taken back
+# out, and sign-off compares the final netlist with eco_synth/synth.v, the
+# synthesis of rtl/ itself.
 CLUSTER_BASE_RTL := $(CLUSTER)/base_rtl
 CLUSTER_ECO_PATCH := eco/mlse_cluster.rtl.patch
 CLUSTER_PORT_RESET_PATCH := eco/mlse_cluster.port_reset.patch
@@ -110,19 +109,6 @@ $(CLUSTER_BASE_RTL)/.patched: flow-force
 	+@patch -s -R -p2 -d $(CLUSTER_BASE_RTL) < $(CLUSTER_PORT_RESET_PATCH)
 	+@patch -s -R -p2 -d $(CLUSTER_BASE_RTL) < $(CLUSTER_ECO_PATCH)
 	+@touch $@
-
-# the RTL that the first functional ECO brings the layout to: rtl/ without
-# the second patch (its stamp lists the same files as eco_synth's)
-CLUSTER_FIRST_ECO_RTL := $(CLUSTER)/first_eco_rtl
-
-$(CLUSTER_FIRST_ECO_RTL)/.patched: flow-force
-	+@rm -rf $(CLUSTER_FIRST_ECO_RTL) && mkdir -p $(CLUSTER_FIRST_ECO_RTL) && cp rtl/*.sv $(CLUSTER_FIRST_ECO_RTL)/
-	+@patch -s -R -p2 -d $(CLUSTER_FIRST_ECO_RTL) < $(CLUSTER_PORT_RESET_PATCH)
-	+@touch $@
-
-$(CLUSTER)/first_eco_rtl.sum: $(CLUSTER_FIRST_ECO_RTL)/.patched flow-force
-	$(call flow_stamp,$(patsubst rtl/%,$(CLUSTER_FIRST_ECO_RTL)/%,$(call level_rtl,mlse_cluster)) $(FLOW_COMMON) \
-	  flow/stages/synth.tcl flow/lib/clock_gate_icg.v flow/mlse_cluster/setup.tcl)
 
 $(CLUSTER)/synth.sum: $(CLUSTER_BASE_RTL)/.patched flow-force
 	$(call flow_stamp,$(patsubst rtl/%,$(CLUSTER_BASE_RTL)/%,$(call level_rtl,mlse_cluster)) $(FLOW_COMMON) \
@@ -237,10 +223,11 @@ $(BUILD_ROOT)/%/route.sum: $(BUILD_ROOT)/%/5_1_grt.odb flow-force
 $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/route.sum
 	$(call flow_run,$*,route,ROUTE_THREADS=$(ROUTE_THREADS_$*),$(OPENROAD) -exit -no_init flow/stages/route.tcl)
 
-# the functional ECO on the routed cluster
-$(CLUSTER)/functional_eco.sum: $(CLUSTER)/5_route.odb $(CLUSTER)/first_eco_rtl.sum flow-force
-	$(call flow_stamp,$(CLUSTER)/route.sum $(CLUSTER)/first_eco_rtl.sum $(CLUSTER_ECO_PATCH) $(FLOW_OPENROAD) \
-	  flow/stages/eco_sites.tcl eco/mlse_cluster.functional.tcl)
+# the functional ECO on the routed cluster, which brings it to rtl/ (the
+# stamp of eco_synth lists rtl/)
+$(CLUSTER)/functional_eco.sum: $(CLUSTER)/5_route.odb $(CLUSTER)/eco_synth/synth.sum flow-force
+	$(call flow_stamp,$(CLUSTER)/route.sum $(CLUSTER)/eco_synth/synth.sum $(CLUSTER_ECO_PATCH) \
+	  $(CLUSTER_PORT_RESET_PATCH) $(FLOW_OPENROAD) flow/stages/eco_sites.tcl eco/mlse_cluster.functional.tcl)
 
 $(CLUSTER)/5_route_functional.odb: $(CLUSTER)/functional_eco.sum
 	$(call flow_run,mlse_cluster,functional_eco,,$(OPENROAD) -exit -no_init eco/mlse_cluster.functional.tcl)
@@ -270,7 +257,7 @@ $(CLUSTER)/5_2_eco_shift.odb: $(CLUSTER)/eco_shift.sum
 	$(call flow_run,mlse_cluster,eco_prepare,ROUTE_THREADS=$(ROUTE_THREADS_mlse_cluster) ROUTE_DB=$(CLUSTER)/5_route_functional.odb,$(OPENROAD) -exit -no_init flow/stages/eco_prepare.tcl)
 
 $(BUILD_ROOT)/%/eco.sum: $(BUILD_ROOT)/%/5_2_eco_shift.odb flow-force
-	$(call flow_stamp,$(BUILD_ROOT)/$*/eco_shift.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl \
+	$(call flow_stamp,$(BUILD_ROOT)/$*/eco_shift.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/eco.tcl flow/lib/router_report.tcl \
 	  flow/stages/eco_sites.tcl flow/$*/clock.tcl flow/$*/routed_eco.tcl $(wildcard flow/$*/groute.tcl) constraints/$*.func.sdc)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/eco.sum
@@ -299,20 +286,8 @@ $(SLICE)/5_4_hold.odb: $(SLICE)/hold.sum
 $(SLICE)/final.sum: $(SLICE)/5_4_hold.odb flow-force
 	$(call flow_stamp,$(SLICE)/hold.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final.tcl)
 
-# the second functional ECO, on the repaired database: a route of the
-# nets that it changes, then the router's repair passes where violations
-# lie
-$(CLUSTER)/port_reset_eco.sum: $(CLUSTER)/5_4_vt.odb flow-force
-	$(call flow_stamp,$(CLUSTER)/vt.sum $(CLUSTER_PORT_RESET_PATCH) $(FLOW_OPENROAD) flow/stages/eco_sites.tcl \
-	  eco/mlse_cluster.port_reset.tcl)
-
-$(CLUSTER)/5_5_port_reset.odb: $(CLUSTER)/port_reset_eco.sum
-	$(call flow_run,mlse_cluster,port_reset_eco,ROUTE_THREADS=$(ROUTE_THREADS_mlse_cluster),$(OPENROAD) -exit -no_init eco/mlse_cluster.port_reset.tcl)
-
-port-reset-eco-mlse_cluster: $(CLUSTER)/5_5_port_reset.odb
-
-$(CLUSTER)/final.sum: $(CLUSTER)/5_5_port_reset.odb flow-force
-	$(call flow_stamp,$(CLUSTER)/port_reset_eco.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final_vt.tcl)
+$(CLUSTER)/final.sum: $(CLUSTER)/5_4_vt.odb flow-force
+	$(call flow_stamp,$(CLUSTER)/vt.sum $(FLOW_OPENROAD) flow/lib/corners.tcl flow/stages/final_vt.tcl)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/final.sum
 	$(call flow_run,$*,final,,$(call openroad_stage,final))
@@ -341,8 +316,7 @@ $(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.odb
 # the cluster's stream takes the routed slice
 $(CLUSTER)/6_final.gds: $(SLICE)/6_final.gds $(SLICE)/views/mlse_slice.lef
 
-.PHONY: eco-mlse_slice eco-mlse_cluster eco-shift-mlse_cluster vt-eco-mlse_cluster functional-eco-mlse_cluster \
-  port-reset-eco-mlse_cluster
+.PHONY: eco-mlse_slice eco-mlse_cluster eco-shift-mlse_cluster vt-eco-mlse_cluster functional-eco-mlse_cluster
 eco-shift-mlse_cluster: $(CLUSTER)/5_2_eco_shift.odb
 vt-eco-mlse_cluster: $(CLUSTER)/5_4_vt.odb
 eco-mlse_slice: $(SLICE)/5_3_eco.odb

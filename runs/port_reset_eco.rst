@@ -182,3 +182,31 @@ flops, 248 s). The slice's picture is runs/mlse_slice_routed_rebuild.png.
 
 Cluster stage times (s) on these views: synthesis 31, floorplan 539,
 placement 681.
+The tree stage on these views gives setup +1.9 ps (SS) and hold +3.5 ps
+(FF) on placement estimates, with 36,129 cells in its report, the
+eleventh pass's figures.
+
+The second patch moved ahead of the routed repair
+-------------------------------------------------
+
+The cluster's chain to its final database is route (about 4 h 47 min at
+the eleventh pass), routed repair with its full re-route (3 h 51 min),
+and then this ECO's own route (2 h in run 5), over ten hours in all, and
+the ECO's route on a new layout could end unlike run 5.
+The routed repair already lays every signal net again, so the second
+patch's gates now enter with the first patch's in
+``eco/mlse_cluster.functional.tcl`` on ``5_route.odb``, and the final
+stage reads ``5_4_vt.odb``; ``eco/mlse_cluster.port_reset.tcl`` and its
+stage leave the build. The routed repair's ``eco`` stage now fails on any
+violation in the router's report, with the reader of run 5 moved to
+flow/lib/router_report.tcl; ``make router-report`` checks it on three
+reports written for it (an empty one passes; two violations, a count that
+differs from the router's, an unparsed line and a missing report fail).
+
+The changed script was run on a copy of the rebuilt cluster's placed
+database ``3_place.odb`` (its gates need no wire), in a scratch folder:
+it placed nine cells (``_37103_`` is the ``bist_done`` gate, 12 repeaters
+from the port, as in run 1), and on its netlist ``signoff run --only
+equiv`` passed 6 of 6; on ``3_place.odb`` itself the same check fails
+(``bist_done``, ``bist_fail`` and the two BIST state bits differ). The
+floorplan and chain check traced chain 16 at 76 flops on it.

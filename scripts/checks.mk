@@ -2,7 +2,12 @@ CHECKS_DIR ?= build/checks
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster
+.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster router-report
+
+# the routed repair's check of the router's report, on the reports of
+# tests/cases/router_report
+router-report:
+	tclsh scripts/router_report_test.tcl
 
 # reset simulation of the rtl from an unknown start
 RESET_X_RTL ?= rtl

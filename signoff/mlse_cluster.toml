@@ -6,12 +6,12 @@ synth = "build/mlse_cluster/eco_synth/synth.v"
 odb = "build/mlse_cluster/6_final.odb"
 gds = "build/mlse_cluster/6_final.gds"
 
-# the routed repair starts from the functional ECO of eco/mlse_cluster.rtl.patch,
-# and the ECO of eco/mlse_cluster.port_reset.patch follows it
+# the routed repair starts from the functional ECO of eco/mlse_cluster.rtl.patch
+# and eco/mlse_cluster.port_reset.patch
 [frozen]
 start = "build/mlse_cluster/5_route.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the two functional ECOs and the routed repair add and resize cells, route every signal net again and then the nets of the second ECO, and keep the cluster's ports, pin shapes and outline"
+reason = "the functional ECO and the routed repair add and resize cells and route every signal net again, and keep the cluster's ports, pin shapes and outline"
 
 # power and drop at full load, on the workload's steady traffic
 [power]

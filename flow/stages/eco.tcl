@@ -187,6 +187,9 @@ check_placement -verbose
 # the placed repair, so that a failed re-route can start again from here
 write_db $out_dir/5_2_eco_placed.odb
 detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+# the stage fails on any violation that the router left
+source flow/lib/router_report.tcl
+check_router_report $out_dir/reports/5_3_eco_drc.rpt [drt::detailed_route_num_drvs]
 
 # global_connect skips cells marked do not touch, which the new delay
 # buffers are, so the marks are taken off around it

@@ -2,14 +2,13 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 
 # The cluster's final stage: as flow/stages/final.tcl, on the database of
-# the second functional ECO (eco/mlse_cluster.port_reset.tcl), which
-# follows the threshold-voltage swaps (flow/stages/eco_vt.tcl). It is a script of
+# the threshold-voltage swaps (flow/stages/eco_vt.tcl). It is a script of
 # its own so that the slice's final stage, whose stamp holds final.tcl,
 # is not run again by this change.
 # its figures count the port budgets from the reference registers that
 # the swap stage measured, as sign-off counts them from the mean arrival
 source $out_dir/5_4_vt_reference.tcl
-load_corners $out_dir/5_5_port_reset.odb
+load_corners $out_dir/5_4_vt.odb
 global_connect
 
 # the final database, its netlist and the DEF that the GDS is streamed from
