@@ -473,6 +473,24 @@ uncertainty in. Figures not measured at a stage are left empty.
      - 0
      -
      -
+   * - port_reset_eco, slice rebuilt
+     - full sign-off
+     - +12.1
+     - 0
+     - +2.1
+     -
+     - 0
+     - 9,743
+     -
+   * - port_reset_eco, cluster rebuilt
+     - global route
+     - +3.3
+     - 0
+     - -25.5 (SS), -20.1 (FF)
+     - 0
+     -
+     - 6,243
+     - 37,950
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,

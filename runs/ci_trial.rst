@@ -213,3 +213,10 @@ rebuild (placement to detailed route), ended with exit status 0 after
 1,247 s: ``bist-result`` 0 errors in 114,946 ``clk_reg`` edges; design,
 bench, coverage and mutants passed at both levels; the early runs and the
 floorplan and chain check passed.
+
+The second patch in the functional ECO and ``make router-report`` in
+``make test``: ``.ci/run`` on a clean clone of 137e237, in the same way,
+at nice 12 beside the cluster's global route on 4 threads, ended with
+exit status 0 after 1,074 s: ``router-report`` passed (6 cases),
+``bist-result`` 0 errors; design, bench, coverage and mutants passed at
+both levels; the early runs and the floorplan and chain check passed.

@@ -182,9 +182,19 @@ flops, 248 s). The slice's picture is runs/mlse_slice_routed_rebuild.png.
 
 Cluster stage times (s) on these views: synthesis 31, floorplan 539,
 placement 681.
-The tree stage on these views gives setup +1.9 ps (SS) and hold +3.5 ps
-(FF) on placement estimates, with 36,129 cells in its report, the
-eleventh pass's figures.
+The tree stage on these views (2,745 s) gives setup +1.9 ps (SS) and
+hold +3.5 ps (FF) on placement estimates, with 36,129 cells in its
+report, the eleventh pass's figures. Global route (``make
+groute-mlse_cluster``, 3,645 s on 4 threads, a CI trial beside it for 18
+minutes) left no overflow, with 1,078,122 um of wire (M2 26.4 %, M6 19.9 %
+and M7 0.9 % used); on its estimates setup at the slow corner was -107.0
+ps (TNS -7,347 ps) before its repair and +3.3 ps (TNS 0) after, and hold
+-25.5 ps (SS) and -20.1 ps (FF, TNS -1,265.7 ps), which the routed repair
+serves; 37,950 cells. The eleventh pass read -79.8 ps before the repair
+and +6.2 ps after, so the cluster too is a new layout from here on.
+The detailed route has not been started: with the routed repair's full
+re-route after it, that is about nine hours of runs, which would not end
+within this session, and a run stops with the session.
 
 The second patch moved ahead of the routed repair
 -------------------------------------------------
