@@ -213,6 +213,15 @@ flow/lib/router_report.tcl; ``make router-report`` checks it on three
 reports written for it (an empty one passes; two violations, a count that
 differs from the router's, an unparsed line and a missing report fail).
 
+The reader and the router's count were also tried on real reports: the
+example design ``gcd`` that OpenROAD-flow-scripts ships for ASAP7, taken
+to global route in a scratch folder and routed by ``detailed_route`` in a
+session that then called ``check_router_report`` as the eco stage does.
+Stopped after the router's first pass (``-droute_end_iter 0``), the
+router counted 63 violations, the report listed 63 and the check failed
+("63 violations left"); routed to the end, both read 0 and the check
+passed.
+
 The changed script was run on a copy of the rebuilt cluster's placed
 database ``3_place.odb`` (its gates need no wire), in a scratch folder:
 it placed nine cells (``_37103_`` is the ``bist_done`` gate, 12 repeaters
