@@ -19,7 +19,7 @@ model-check:
 # levels, the slice through global placement, early sign-off and the
 # floorplan check, with the function checks beside the flow
 test: model-check
-	$(MAKE) -j 3 bist-result router-report ci-function-mlse_slice ci-function-mlse_cluster ci-flow
+	$(MAKE) -j 3 bist-result router-report bist-crossing ci-function-mlse_slice ci-function-mlse_cluster ci-flow
 
 ci: test
 
@@ -48,7 +48,7 @@ ci-check-floorplan: ci-place
 # fails if any of them failed. The own checks run side by side after the
 # sign-off, whose cluster run alone needs up to 24 GB.
 CHECK_JOBS ?= 3
-OWN_CHECKS := check-final-mlse_slice check-final-mlse_cluster reset-x bist-result late-words vt-mix scan-shift power flat-timing \
+OWN_CHECKS := check-final-mlse_slice check-final-mlse_cluster reset-x bist-result bist-crossing late-words vt-mix scan-shift power flat-timing \
   flat-timing-shift clock-tree-mlse_slice clock-tree-mlse_cluster stripe-tracks bist-final
 
 signoff: handoff

@@ -235,7 +235,12 @@ asynchronous assertion can reach one register's input just before an edge
 and another's just after it; at the reset's first edge the register held
 back takes the value that its input gives with ``rst_reg_n`` still high.
 A model of the slices ends each march about 415 core cycles after its
-``bist_start`` edge. Each scenario but the last is run in every mode, and
+``bist_start`` edge. ``make bist-crossing`` ties the lag to the
+constraints: it fails unless each of the cluster's SDC files bounds the
+``clk_core`` to ``clk_reg`` crossing by one ``set_max_delay`` no longer
+than the bench's core period, and that period is the functional SDC's
+``clk_core`` period; it must also fail on each of four bad inputs in
+tests/cases/bist_crossing. Each scenario but the last is run in every mode, and
 the last with no lag.
 
 .. list-table::

@@ -82,3 +82,17 @@ RTL, which is synthesized (its early sign-off passes) but not yet laid out,
 so the gate-level runs and the crossing check have not seen it. The crossing check of sign-off judges the synchronizer
 structure only, and the ordering rule rests on the maximum delay of 1,111 ps
 that the SDC sets on both paths.
+
+The lag and the constraints
+---------------------------
+
+``make bist-crossing`` (scripts/bist_crossing_check.py) ties the bench's
+lag of one core cycle to the constraints that bound it. On the committed
+SDC files it passes: the ``clk_core`` to ``clk_reg`` crossing is bounded
+to 1,111 ps in the functional and the shift SDC, within the bench's lag
+of 1,111 ps, and the functional ``clk_core`` period is the bench's core
+period. It fails on each of the four bad inputs in
+tests/cases/bist_crossing (a bound of 1,500 ps, no bound, a bound in a
+form that it does not read, a bench core period of 1.000 ns), and with
+the script's verdict forced to pass, the target failed ("a bad case
+passed").

@@ -2,12 +2,29 @@ CHECKS_DIR ?= build/checks
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster router-report
+.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster router-report \
+  bist-crossing
 
 # the routed repair's check of the router's report, on the reports of
 # tests/cases/router_report
 router-report:
 	tclsh scripts/router_report_test.tcl
+
+# the BIST result's crossing bounded within the lag that make bist-result
+# gives one level; the check must also fail on each case in
+# tests/cases/bist_crossing
+BIST_CROSSING_CASES := tests/cases/bist_crossing
+bist-crossing:
+	python3 scripts/bist_crossing_check.py tb/bist_result_tb.sv constraints/mlse_cluster.func.sdc constraints/mlse_cluster.shift.sdc
+	@status=0; \
+	for sdc in wide unbounded unparsed; do \
+	  if python3 scripts/bist_crossing_check.py tb/bist_result_tb.sv constraints/mlse_cluster.func.sdc \
+	    $(BIST_CROSSING_CASES)/$$sdc.sdc > /dev/null; then echo "bist-crossing: passed $$sdc.sdc"; status=1; fi; \
+	done; \
+	if python3 scripts/bist_crossing_check.py $(BIST_CROSSING_CASES)/bench_1000.sv constraints/mlse_cluster.func.sdc > /dev/null; then \
+	  echo "bist-crossing: passed bench_1000.sv"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "bist-crossing: FAIL (a bad case passed)"; exit 1; fi; \
+	echo "bist-crossing: each of the 4 bad cases fails"
 
 # reset simulation of the rtl from an unknown start
 RESET_X_RTL ?= rtl
