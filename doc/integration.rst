@@ -409,7 +409,7 @@ come out of the chip's own budget.
      - 0.4 %
      - 0.27 %
      - 0.26 %
-     - eleventh pass, slice sign-off at 8be3ed0
+     - slice rebuilt from synthesis, sign-off at 340ce16
    * - top
      - 2.0 %
      - 2.40 %
@@ -525,12 +525,15 @@ and Requests that meet.
 Open items
 ----------
 
-Figures come from the slice's sign-off at commit 8be3ed0 on the eleventh
-pass, and from the cluster's sign-off at commit 281c466 on the final
-database of the eleventh pass after the functional ECO and its re-route
-(runs/functional_eco.rst), with the project's own checks on the same
-databases. The cluster's sign-off passes every check but the top's
-static drop, which is a listed miss.
+Figures come from the slice's sign-off at commit 340ce16 on the slice
+rebuilt from synthesis (runs/port_reset_eco.rst), and from the cluster's
+sign-off at commit 281c466 on the final database of the eleventh pass
+after the functional ECO and its re-route (runs/functional_eco.rst), with
+the project's own checks on the same databases. The cluster's sign-off
+passes every check but the top's static drop, which is a listed miss.
+That cluster has the register port of e4afe7a, whose fault the RTL of
+97c5515 mends (a BIST result can come back on the pins after a port
+reset); no cluster with the mend has been laid out and signed off.
 
 .. list-table::
    :header-rows: 1
