@@ -220,3 +220,12 @@ at nice 12 beside the cluster's global route on 4 threads, ended with
 exit status 0 after 1,074 s: ``router-report`` passed (6 cases),
 ``bist-result`` 0 errors; design, bench, coverage and mutants passed at
 both levels; the early runs and the floorplan and chain check passed.
+
+``make bist-crossing`` in ``make test``: ``.ci/run`` on clean clones of
+81985fa and 169896d, in the same way, side by side with nothing else
+running, ended with exit status 0 after 1,150 s and 1,165 s. On 169896d
+``bist-crossing`` passed on the committed files and each of its four bad
+cases failed, ``router-report`` passed (6 cases), ``bist-result`` passed;
+design, bench, coverage and mutants passed at both levels; the early runs
+and the floorplan and chain check passed. Commit 58ddd79 after it changed
+only the integration notes.
