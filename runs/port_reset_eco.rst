@@ -161,8 +161,10 @@ At global route the flow's figures equal the eleventh pass's (setup +12.8
 ps, hold +5.8 ps), but the detailed router's violations after each
 iteration were 25,246, 3,695, 2,836, 95, 1, 1 and 0, where the eleventh
 pass's were 24,983, 3,654, 2,643, 55, 3, 3 and 0, so this slice is not the
-layout signed off at 8be3ed0. What makes the router differ from the
-same global route at the same thread count is not known.
+layout signed off at 8be3ed0. This route ran on the flow's 8 threads;
+the eleventh pass's record does not give the count that its route ran
+on, and what made the two routes differ from the same global route is
+not known.
 
 ``signoff run signoff/mlse_slice.toml -j 4 --record`` on it, on the tree
 of 340ce16 (1,894 s)::
