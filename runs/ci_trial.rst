@@ -229,3 +229,7 @@ cases failed, ``router-report`` passed (6 cases), ``bist-result`` passed;
 design, bench, coverage and mutants passed at both levels; the early runs
 and the floorplan and chain check passed. Commit 58ddd79 after it changed
 only the integration notes.
+
+``.ci/run`` on a clean clone of 5056c3d, in the same way, with nothing
+else running, ended with exit status 0 after 1,067 s; the commits after it
+change only run records.
