@@ -19,7 +19,7 @@ model-check:
 # levels, the slice through global placement, early sign-off and the
 # floorplan check, with the function checks beside the flow
 test: model-check
-	$(MAKE) -j 3 bist-result router-report bist-crossing ci-function-mlse_slice ci-function-mlse_cluster ci-flow
+	$(MAKE) -j 3 bist-result router-report bist-crossing signoff-inputs-check ci-function-mlse_slice ci-function-mlse_cluster ci-flow
 
 ci: test
 
@@ -51,7 +51,21 @@ CHECK_JOBS ?= 3
 OWN_CHECKS := check-final-mlse_slice check-final-mlse_cluster reset-x bist-result bist-crossing late-words vt-mix scan-shift power flat-timing \
   flat-timing-shift clock-tree-mlse_slice clock-tree-mlse_cluster stripe-tracks bist-final
 
-signoff: handoff
+# every build file that the sign-off configurations name (the netlist that
+# each final netlist is proved equal to, the start and final databases, the
+# GDS and the slice's views), listed by scripts/signoff_inputs.py, so that
+# make signoff builds each one before sign-off reads it; a configuration
+# that can't be read stops make
+SIGNOFF_TOMLS ?= signoff/mlse_slice.toml signoff/mlse_cluster.toml
+SIGNOFF_INPUTS := $(shell $(PYTHON) scripts/signoff_inputs.py --build-root $(BUILD_ROOT) $(SIGNOFF_TOMLS))
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/signoff_inputs.py could not list the build files of $(SIGNOFF_TOMLS))
+endif
+
+.PHONY: signoff-inputs
+signoff-inputs: handoff $(SIGNOFF_INPUTS)
+
+signoff: signoff-inputs
 	@status=0; \
 	$(MAKE) bump-sources || status=1; \
 	git diff --exit-code signoff/mlse_cluster.bumps.toml || { echo "signoff: the committed feed points differ from the database"; status=1; }; \

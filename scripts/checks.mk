@@ -2,7 +2,7 @@ CHECKS_DIR ?= build/checks
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster router-report \
+.PHONY: reset-x bist-result late-words vt-mix scan-shift scan-shift-mlse_slice scan-shift-mlse_cluster router-report signoff-inputs-check \
   bist-crossing
 
 # the routed repair's check of the router's report, on the reports of
@@ -25,6 +25,28 @@ bist-crossing:
 	  echo "bist-crossing: passed bench_1000.sv"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "bist-crossing: FAIL (a bad case passed)"; exit 1; fi; \
 	echo "bist-crossing: each of the 4 bad cases fails"
+
+# every build file that a sign-off configuration names is made on the way
+# to make signoff (scripts/signoff_inputs_check.py, a dry run in a scratch
+# build folder); the check must also fail on each case in
+# tests/cases/signoff_inputs, and on the cluster's configuration when make
+# builds only for the slice's, where the hand-off alone does not bring the
+# cluster's synthesised netlist (eco_synth/synth.v)
+SIGNOFF_INPUTS_DRY := $(BUILD_ROOT)/signoff_inputs_dry
+SIGNOFF_INPUTS_CASES := tests/cases/signoff_inputs
+signoff_inputs_check = $(PYTHON) scripts/signoff_inputs_check.py --make $(MAKE) --dry-root $(SIGNOFF_INPUTS_DRY)/$(1) \
+  --make-tomls $(2) --tomls $(3)
+signoff-inputs-check:
+	$(call signoff_inputs_check,main,$(SIGNOFF_TOMLS),$(SIGNOFF_TOMLS))
+	@status=0; \
+	for case in no_rule unparsed; do \
+	  if $(call signoff_inputs_check,$$case,$(SIGNOFF_INPUTS_CASES)/$$case.toml,$(SIGNOFF_INPUTS_CASES)/$$case.toml) \
+	    > /dev/null 2>&1; then echo "signoff-inputs-check: passed $$case.toml"; status=1; fi; \
+	done; \
+	if $(call signoff_inputs_check,slice_only,signoff/mlse_slice.toml,signoff/mlse_cluster.toml) > /dev/null 2>&1; then \
+	  echo "signoff-inputs-check: passed the cluster's files with make building for the slice's"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff-inputs-check: FAIL (a bad case passed)"; exit 1; fi; \
+	echo "signoff-inputs-check: each of the 3 bad cases fails"
 
 # reset simulation of the rtl from an unknown start
 RESET_X_RTL ?= rtl
