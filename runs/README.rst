@@ -498,6 +498,6 @@ signoff_first_pass.rst, second_pass.rst, third_pass.rst, fourth_pass.rst,
 routed_eco.rst, slice_rebuild.rst, fifth_pass.rst, sixth_pass.rst,
 bist_final.rst, power_loads.rst, slice_ir.rst, seventh_pass.rst,
 eighth_pass.rst, ninth_pass.rst, tenth_pass.rst, release.rst, bist_result.rst,
-eleventh_pass.rst, functional_eco.rst, port_reset_eco.rst. The slice's slack from the flow's own extraction and from
+eleventh_pass.rst, functional_eco.rst, port_reset_eco.rst, signoff_inputs.rst. The slice's slack from the flow's own extraction and from
 sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.

@@ -233,3 +233,13 @@ only the integration notes.
 ``.ci/run`` on a clean clone of 5056c3d, in the same way, with nothing
 else running, ended with exit status 0 after 1,067 s; the commits after it
 change only run records.
+
+``make signoff-inputs-check`` in ``make test``: ``.ci/run`` on a clean
+clone of 865adeb, in the same way, beside the slice's rebuild (synthesis
+to tree, at nice 10), ended with exit status 0 after 1,209 s:
+``signoff-inputs-check`` found all 11 files that sign-off reads among the
+targets of its dry run (90 in all) and each of its three bad cases failed;
+``router-report`` passed (6 cases), ``bist-crossing`` passed with its four
+bad cases failing, ``bist-result`` 0 errors in 114,946 ``clk_reg`` edges;
+design, bench, coverage and mutants passed at both levels; the early runs
+and the floorplan and chain check passed.
