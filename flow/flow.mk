@@ -4,9 +4,10 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 FLOW_THREADS ?= 4
 # detailed routing and the routed repair run alone, so the cluster's take
-# twelve threads; each count is fixed, since the router's result follows it
+# fourteen of the machine's fifteen cores; each count is fixed, since the
+# router's result follows it
 ROUTE_THREADS_mlse_slice ?= 8
-ROUTE_THREADS_mlse_cluster ?= 12
+ROUTE_THREADS_mlse_cluster ?= 14
 NICE ?= nice -n 10
 export FLOW_HOME BUILD_ROOT
 
