@@ -491,6 +491,24 @@ uncertainty in. Figures not measured at a stage are left empty.
      -
      - 6,243
      - 37,950
+   * - mended_layout, slice (built at 865adeb)
+     - full sign-off
+     - +9.6
+     - 0.0
+     - +1.9
+     -
+     - 0
+     - 9,743
+     -
+   * - mended_layout, cluster
+     - global route, repaired
+     - +6.2
+     - 0
+     - -18.7 (SS), -16.1 (FF)
+     - 0
+     -
+     - 6,230
+     - 37,622
 
 Records: first_synthesis.rst, slice_placement.rst, cluster_placement.rst,
 mutants.rst, ci_trial.rst, cluster_clock_tree.rst, slice_route.rst,
@@ -498,6 +516,6 @@ signoff_first_pass.rst, second_pass.rst, third_pass.rst, fourth_pass.rst,
 routed_eco.rst, slice_rebuild.rst, fifth_pass.rst, sixth_pass.rst,
 bist_final.rst, power_loads.rst, slice_ir.rst, seventh_pass.rst,
 eighth_pass.rst, ninth_pass.rst, tenth_pass.rst, release.rst, bist_result.rst,
-eleventh_pass.rst, functional_eco.rst, port_reset_eco.rst, signoff_inputs.rst. The slice's slack from the flow's own extraction and from
+eleventh_pass.rst, functional_eco.rst, port_reset_eco.rst, signoff_inputs.rst, mended_layout.rst. The slice's slack from the flow's own extraction and from
 sign-off's differ; sign-off's is the one that counts. Hold is at the fast
 corner unless marked.

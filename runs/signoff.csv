@@ -26,10 +26,10 @@ mlse_slice,core_area_um2,21104.8
 mlse_slice,die_area_um2,21859.2
 mlse_slice,excepted_endpoints,0
 mlse_slice,exceptions,4
-mlse_slice,hold_slack_ns,0.002138
+mlse_slice,hold_slack_ns,0.001941
 mlse_slice,period_ns,1.111
-mlse_slice,power_mw,61.077
-mlse_slice,setup_slack_ns,0.01205
+mlse_slice,power_mw,61.0777
+mlse_slice,setup_slack_ns,0.009553
 mlse_slice,synth_cells,71580
 mlse_slice,timed_endpoints,28866
-mlse_slice,wire_length_um,373249
+mlse_slice,wire_length_um,373294
