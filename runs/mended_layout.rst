@@ -91,8 +91,9 @@ database (route, functional ECO, routed repair with its full re-route)
 was about nine hours at that count, so from ed6eab6 the cluster's route
 and routed repair run on 14 threads, and this route's result need not
 equal the eleventh pass's. The detailed route started at 14:17 on
-``5_1_grt.odb`` and had not ended when this record was written. Not run
-yet: the functional ECO, the routed repair, the threshold-voltage stage,
+``5_1_grt.odb``. The violations left after each iteration (22,510, 2,701, 1,890, 82, 44, 44, 0)
+equal the eleventh pass's, and the route ended with none. The stage took
+18,099 s against 17,432 s on 12 threads. Not run: the functional ECO, the routed repair, the threshold-voltage stage,
 the final stage, the views, the GDS, the hand-off, the cluster's sign-off
 and the project's own checks on the final databases.
 
